@@ -75,6 +75,9 @@ listed below by interface.
    scan_out       out   12     scan chain outputs
    ============== ===== ====== ==============================================
 
+Scan chains 2l and 2l+1 run through lane l, chains 8 and 9 through the
+packer, and chains 10 and 11 through the top's own registers.
+
 3 K/V input
 ===========
 
@@ -85,6 +88,9 @@ A beat is transferred at each rising edge at which ``kv_valid`` and
 ``kv_ready`` are both high. ``kv_ready`` comes from a register and does not
 depend on ``kv_valid`` in the same cycle. While ``kv_valid`` is high and
 ``kv_ready`` is low, the offered beat must be held unchanged.
+
+A beat reaches its lane's input register three cycles after it is accepted,
+within the five cycles that the source allows.
 
 A beat carries channels 32b to 32b+31 of one token's 128-channel row, where b
 is ``kv_beat``. The element of channel 32b+i is in ``kv_data[16i+15:16i]``.
@@ -195,7 +201,9 @@ Each code is C = sat(rne_int(x * R)), where x is the conditioned element, R
 is the reciprocal of its channel (keys) or row (values), the product is exact,
 rne_int() rounds to the nearest integer with ties to even, and sat() limits
 the result to the range -Q to +Q. An INT8 code is stored as an 8-bit two's
-complement byte and an INT4 code as a 4-bit two's complement nibble. Codes of
+complement byte and an INT4 code as a 4-bit two's complement nibble. Note
+that R is at most Q / M (1 + 2^-8), so the rounded product of an element of
+the same tile never exceeds Q and sat() is a guard only. Codes of
 rows that the tile does not hold are 0.
 
 5 Pages
@@ -429,7 +437,8 @@ update or a change of traffic.
 8 Reset
 =======
 
-``rst_n`` is sampled at the rising edge of ``clk``. It is retimed and
+``rst_n`` is sampled at the rising edge of ``clk`` and must come from a
+register clocked by ``clk``, because the block has no reset synchronizer. It is retimed and
 distributed in RESET_STAGES register stages, and every register that has a
 reset takes its reset state at the same edge: if ``rst_n`` is low at edge k,
 every such register is reset at edge k+3. A reset of length L cycles at the
@@ -439,8 +448,8 @@ k+3 to edge k+L+2.
 The minimum reset length is one cycle, because every stage, counter, buffer
 and handshake of the block is cleared at the same edge. After a reset:
 
-- every beat accepted before edge k+3 is discarded with its tile, and every
-  page not completely sent is dropped;
+- every accepted beat whose page has not been completely sent is discarded,
+  and the page is dropped;
 - ``kv_ready``, ``reg_ack``, ``eg_valid`` and ``eg_active`` are low while the
   block is in reset, and the block accepts no beat, register request or
   credit return;
