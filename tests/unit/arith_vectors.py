@@ -129,10 +129,13 @@ def write_max_tree(path, count, seed):
                 base = generator.getrandbits(15)
                 values = [base ^ generator.getrandbits(generator.randrange(1, 4)) for _ in range(32)]
 
-            # One large value at a chosen position
+            # The largest value at a chosen position, sometimes repeated
             elif pattern == 2:
                 values = [generator.getrandbits(14) for _ in range(32)]
-                values[(index // 4) % 32] = 0x4000 | generator.getrandbits(14)
+                largest = 0x4000 | generator.getrandbits(14)
+                values[(index // 4) % 32] = largest
+                for _ in range(generator.randrange(3)):
+                    values[generator.randrange(32)] = largest
 
             # Equal values and extremes
             else:
