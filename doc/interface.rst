@@ -375,7 +375,8 @@ and ``reg_wdata``. For a request in cycle n, a write takes effect at the end
 of cycle n+1, and ``reg_ack`` is high in cycle n+2 with ``reg_rdata`` holding
 the register's value in cycle n+1. ``reg_rdata`` is zero when ``reg_ack`` is
 low. The master issues the next request no earlier than the cycle after
-``reg_ack``; a pulse while a request is outstanding is ignored. Address bits
+``reg_ack``; a pulse in cycles n+1 and n+2 is ignored. The acknowledge of a
+write carries the register's old value. Address bits
 1:0 are ignored. A read of an address not listed returns zero, and a write to
 it, or to a read-only register, changes nothing; both are acknowledged.
 
@@ -390,8 +391,9 @@ The registers are listed below. Reset values are given in hexadecimal.
    Address  Name           Access Reset        Meaning
    ======== ============== ====== ============ ===================================
    0x000    ID             RO     0x4B56_5101  block identity and revision
-   0x004    CTRL           RW     0x0000_0001  bit 0: accept K/V beats
-   0x008    STATUS         RO     0x0000_0000  bit 0: eg_active; bits 4:1: lane
+   0x004    CTRL           RW     0x0000_0001  bit 0: accept K/V beats; bits
+                                               31:1 read as zero
+   0x008    STATUS         RO     0x0000_0001  bit 0: eg_active; bits 4:1: lane
                                                busy; bit 5: page buffer holds
                                                words
    0x010    CODE_WIDTH0    RW     0x0000_0000  bit i: layer i is INT4
@@ -416,8 +418,9 @@ The default head map sends head h to lane h mod 4.
 The rules below give the outcome wherever a register write meets a hardware
 update or a change of traffic.
 
-- ``CTRL`` bit 0 low holds ``kv_ready`` low from the second cycle after the
-  write takes effect. Beats already accepted are processed.
+- ``CTRL`` bit 0 low holds ``kv_ready`` low from cycle n+3 for a write
+  request in cycle n, and bit 0 high lets it rise from cycle n+3. Beats
+  already accepted are processed.
 - A beat accepted in cycle m is counted in ``BEAT_COUNT`` at the end of cycle
   m+1. A page whose ``eg_eop`` word is sent in cycle m is counted in
   ``PAGE_COUNT`` at the end of cycle m+1. A counter write and a count at the

@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# jamuna_kvq.toml  Sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+include  = "signoff/jamuna_kvq.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/jamuna_kvq/results/1_2_yosys.v"
+odb   = "build/jamuna_kvq/results/6_final.odb"
+gds   = "build/jamuna_kvq/results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/jamuna_kvq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/jamuna_kvq_shift.sdc"]
+
+# Hardened partitions
+[[macro]]
+name = "kvq_lane"
+lef  = "build/kvq_lane/views/kvq_lane.lef"
+gds  = "build/kvq_lane/results/6_final.gds"
+lib  = { slow = "build/kvq_lane/views/kvq_lane_slow.lib", fast = "build/kvq_lane/views/kvq_lane_fast.lib" }
+
+[[macro]]
+name = "kvq_packer"
+lef  = "build/kvq_packer/views/kvq_packer.lef"
+gds  = "build/kvq_packer/results/6_final.gds"
+lib  = { slow = "build/kvq_packer/views/kvq_packer_slow.lib", fast = "build/kvq_packer/views/kvq_packer_fast.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after floorplan; the RTL ties scan_out low"

@@ -1,0 +1,35 @@
+# -----------------------------------------------------------------------------
+# kvq_lane.toml  Sign-off configuration of the lane partition
+# -----------------------------------------------------------------------------
+include = "signoff/kvq_lane.limits.toml"
+design  = "designs/kvq_lane.json"
+
+[files]
+synth = "build/kvq_lane/results/1_2_yosys.v"
+odb   = "build/kvq_lane/results/6_final.odb"
+gds   = "build/kvq_lane/results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/kvq_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/kvq_lane_shift.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after floorplan; the RTL ties scan_out low"

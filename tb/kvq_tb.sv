@@ -1,0 +1,1555 @@
+// -----------------------------------------------------------------------------
+// kvq_tb.sv  Self-checking top-level testbench of Jamuna-KVQ
+// -----------------------------------------------------------------------------
+module kvq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+  localparam int LANE_COUNT    = 4;
+  localparam int ELEMENTS      = 32;
+  localparam int DATAPATHS     = kvq_pkg::QUANT_DATAPATHS;
+  localparam int MAX_BEATS     = 16384;
+  localparam int MAX_WORDS     = 8192;
+  localparam int MAX_CREDITS   = 4095;
+  localparam int CAPTURE_WORDS = 64;
+  localparam int NEVER         = 32'h7FFF_FFFF;
+  localparam int CYCLE_LIMIT   = 200000;
+  localparam int IDLE_LIMIT    = 20000;
+  localparam int MESSAGE_LIMIT = 40;
+  localparam int FAILURE_LIMIT = 200;
+
+  // The workload and burst cases repeat with every key and value tile pair of the four lanes
+  localparam int RATE_PERIOD   = 512;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CTRL         = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_CODE_WIDTH0  = 12'h010;
+  localparam logic [11:0] ADDR_HEAD_MAP0    = 12'h020;
+  localparam logic [11:0] ADDR_BEAT_COUNT   = 12'h040;
+  localparam logic [11:0] ADDR_PAGE_COUNT   = 12'h044;
+  localparam logic [11:0] ADDR_ERROR_COUNT  = 12'h048;
+  localparam logic [11:0] ADDR_CREDIT_COUNT = 12'h04C;
+  localparam logic [31:0] ID_RESET          = 32'h4B56_5101;
+  localparam logic [31:0] CTRL_RESET        = 32'h0000_0001;
+  localparam logic [31:0] HEAD_MAP_RESET    = 32'hE4E4_E4E4;
+  localparam logic [31:0] STATUS_IDLE       = 32'h0000_0001;
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+  logic         clk       = 1'b0;
+  logic         rst_n     = 1'b0;
+  logic         kv_valid  = 1'b0;
+  logic         kv_ready;
+  logic [511:0] kv_data   = '0;
+  logic [5:0]   kv_head   = '0;
+  logic [6:0]   kv_layer  = '0;
+  logic [15:0]  kv_token  = '0;
+  logic         kv_value  = 1'b0;
+  logic [1:0]   kv_beat   = '0;
+  logic         kv_last   = 1'b0;
+  logic         eg_active;
+  logic         eg_valid;
+  logic [511:0] eg_data;
+  logic [1:0]   eg_lane;
+  logic         eg_sop;
+  logic         eg_eop;
+  logic         cr_valid  = 1'b0;
+  logic [7:0]   cr_count  = '0;
+  logic         reg_req   = 1'b0;
+  logic         reg_we    = 1'b0;
+  logic [11:0]  reg_addr  = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en   = 1'b0;
+  logic [11:0]  scan_in   = '0;
+  logic [11:0]  scan_out;
+
+  jamuna_kvq dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .kv_valid  (kv_valid),
+    .kv_ready  (kv_ready),
+    .kv_data   (kv_data),
+    .kv_head   (kv_head),
+    .kv_layer  (kv_layer),
+    .kv_token  (kv_token),
+    .kv_value  (kv_value),
+    .kv_beat   (kv_beat),
+    .kv_last   (kv_last),
+    .eg_active (eg_active),
+    .eg_valid  (eg_valid),
+    .eg_data   (eg_data),
+    .eg_lane   (eg_lane),
+    .eg_sop    (eg_sop),
+    .eg_eop    (eg_eop),
+    .cr_valid  (cr_valid),
+    .cr_count  (cr_count),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  // Run options
+  string        test_name      = "workload";
+  string        case_root      = "tests/cases";
+  int           seed           = 1;
+  real          period_ns      = 0.943;
+
+  // Reporting
+  int           cycle          = 0;
+  int           failures       = 0;
+  int           messages       = 0;
+  bit           finished       = 1'b0;
+
+  // Case data
+  logic [551:0] stim_mem   [MAX_BEATS];
+  logic [513:0] expect_mem [LANE_COUNT * MAX_WORDS];
+  logic [31:0]  config_mem [8];
+  logic [31:0]  counts_mem [8];
+  bit           tile_opens [MAX_BEATS];
+  int           beat_count     = 0;
+  int           words_expected [LANE_COUNT] = '{default: 0};
+
+  // Reset tracking
+  logic [7:0]   rst_history       = '0;
+  int           first_reset_cycle = NEVER;
+  bit           checking          = 1'b0;
+
+  // K/V driver
+  bit           drive_run           = 1'b0;
+  int           drive_next          = 0;
+  int           drive_end           = 0;
+  int           drive_gap           = 0;
+  bit           drive_offering      = 1'b0;
+  int           drive_hold_index    = NEVER;
+  int           drive_release_cycle = NEVER;
+  int           drive_stop_cycle    = NEVER;
+  bit           idle_junk           = 1'b1;
+  bit           kv_taken            = 1'b0;
+  int           beats_accepted      = 0;
+  int           accept_cycle [MAX_BEATS];
+  int           kv_blocked_run      = 0;
+  int           kv_blocked_longest  = 0;
+
+  // Egress receiver
+  int           receiver_depth = 64;
+  int           credits_out    = 0;
+  bit           credit_hold    = 1'b0;
+  bit           credit_flush   = 1'b0;
+  int           gap_percent    = 0;
+  int           gap_max        = 1;
+  int           chunk_max      = 1;
+  int           chunk_goal     = 1;
+  int           stall_left     = 0;
+  bit           active_prev    = 1'b0;
+
+  // Scoreboard
+  int           expect_index [LANE_COUNT] = '{default: 0};
+  int           page_start   [LANE_COUNT] = '{default: 0};
+  bit           page_open    [LANE_COUNT] = '{default: 1'b0};
+  int           pages_done   [LANE_COUNT] = '{default: 0};
+  logic [511:0] page_header  [LANE_COUNT] = '{default: '0};
+  int           pages_total    = 0;
+  int           pages_dropped  = 0;
+  int           words_received = 0;
+  bit           capture_enable = 1'b0;
+  int           capture_count  = 0;
+  logic [511:0] capture_data [CAPTURE_WORDS];
+  logic [1:0]   capture_lane [CAPTURE_WORDS];
+  logic         capture_sop  [CAPTURE_WORDS];
+  logic         capture_eop  [CAPTURE_WORDS];
+
+  // Register model
+  logic [31:0]  model_ctrl       = CTRL_RESET;
+  logic [31:0]  model_code_width [4] = '{default: '0};
+  logic [31:0]  model_head_map   [4] = '{default: HEAD_MAP_RESET};
+  logic [31:0]  model_beat_count = '0;
+  logic [31:0]  model_page_count = '0;
+  int           kv_stop_from     = NEVER;
+  bit           write_pending    = 1'b0;
+  logic [11:0]  write_address    = '0;
+  logic [31:0]  write_data       = '0;
+  bit           request_busy     = 1'b0;
+  int           ack_due          = 0;
+  int           last_ack_cycle   = -1;
+  logic [11:0]  read_address     = '0;
+  logic [31:0]  read_expect      = '0;
+  bit           read_exact       = 1'b0;
+  logic [31:0]  reg_result       = '0;
+  bit           reg_result_valid = 1'b0;
+  int           requests_ignored = 0;
+  bit           prev_beat        = 1'b0;
+  bit           prev_eop         = 1'b0;
+  int           last_progress    = 0;
+
+  // Random sources
+  logic [31:0]  junk_state   = 32'h1234_5678;
+  logic [31:0]  credit_state = 32'h9E37_79B9;
+
+  // ===========================================================================
+  // Clock
+  // ===========================================================================
+  initial begin
+    int total_ps;
+    int low_ps;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    total_ps = int'(period_ns * 1000.0);
+    low_ps   = total_ps / 2;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(total_ps - low_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+  function automatic void finish_run();
+    if (finished) return;
+    $display("FIGURE cycles %0d", cycle);
+    $display("SUMMARY test %s: %0d beats accepted, %0d words received, %0d pages, %0d failures",
+             test_name, beats_accepted, words_received, pages_total, failures);
+    finished = 1'b1;
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(input string text);
+    if (finished) return;
+    failures++;
+    if (messages < MESSAGE_LIMIT) $display("ERROR cycle %0d: %s", cycle, text);
+    if (messages == MESSAGE_LIMIT) $display("ERROR further messages are suppressed");
+    messages++;
+    if (failures >= FAILURE_LIMIT) finish_run();
+  endfunction
+
+  function automatic void note(input string text);
+    if (!finished) $display("NOTE cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ===========================================================================
+  // Random sources
+  // ===========================================================================
+  function automatic logic [31:0] junk_next();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 17;
+    junk_state ^= junk_state << 5;
+    return junk_state;
+  endfunction
+
+  function automatic logic [31:0] credit_next();
+    credit_state ^= credit_state << 13;
+    credit_state ^= credit_state >> 17;
+    credit_state ^= credit_state << 5;
+    return credit_state;
+  endfunction
+
+  function automatic int credit_below(input int limit);
+    return int'(credit_next() % 32'(limit));
+  endfunction
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+  function automatic int gap_of(input int index);
+    return int'(stim_mem[index][551:545]);
+  endfunction
+
+  function automatic logic [5:0] head_of(input int index);
+    return stim_mem[index][517:512];
+  endfunction
+
+  function automatic logic [6:0] layer_of(input int index);
+    return stim_mem[index][524:518];
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic int count_flags(input int lane, input int bit_index);
+    int total;
+    total = 0;
+    for (int i = 0; i < words_expected[lane]; i++) begin
+      if (expect_mem[lane * MAX_WORDS + i][bit_index]) total++;
+    end
+    return total;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    string files [7];
+    int    sops;
+    int    eops;
+
+    folder = {case_root, "/", name};
+    files = '{"stim.hex", "config.hex", "counts.hex", "expect_lane0.hex",
+              "expect_lane1.hex", "expect_lane2.hex", "expect_lane3.hex"};
+    foreach (files[i]) begin
+      if (!file_exists({folder, "/", files[i]})) begin
+        fail($sformatf("case file %s/%s is missing", folder, files[i]));
+        finish_run();
+        return;
+      end
+    end
+
+    // Fill with ones so that a short file is detected
+    foreach (stim_mem[i]) stim_mem[i] = '1;
+    foreach (expect_mem[i]) expect_mem[i] = '1;
+    foreach (counts_mem[i]) counts_mem[i] = '1;
+    $readmemh({folder, "/stim.hex"}, stim_mem);
+    $readmemh({folder, "/config.hex"}, config_mem);
+    $readmemh({folder, "/counts.hex"}, counts_mem);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      $readmemh($sformatf("%s/expect_lane%0d.hex", folder, lane), expect_mem, lane * MAX_WORDS);
+    end
+
+    // Sizes against counts.hex
+    beat_count = int'(counts_mem[0]);
+    if (beat_count < 1 || beat_count > MAX_BEATS) begin
+      fail($sformatf("case %s: beat count %0d out of range", name, beat_count));
+      finish_run();
+      return;
+    end
+    if (stim_mem[beat_count - 1] === '1 || (beat_count < MAX_BEATS && stim_mem[beat_count] !== '1)) begin
+      fail($sformatf("case %s: stim.hex does not hold %0d beats", name, beat_count));
+    end
+    if (counts_mem[7] != 32'(ELEMENTS * beat_count)) begin
+      fail($sformatf("case %s: element count %0d does not match %0d beats", name, counts_mem[7], beat_count));
+    end
+    sops = 0;
+    eops = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      int base;
+      words_expected[lane] = int'(counts_mem[1 + lane]);
+      base = lane * MAX_WORDS;
+      if (words_expected[lane] < 0 || words_expected[lane] > MAX_WORDS) begin
+        fail($sformatf("case %s: lane %0d word count out of range", name, lane));
+        finish_run();
+        return;
+      end
+      if ((words_expected[lane] > 0 && expect_mem[base + words_expected[lane] - 1] === '1)
+          || (words_expected[lane] < MAX_WORDS && expect_mem[base + words_expected[lane]] !== '1)) begin
+        fail($sformatf("case %s: expect_lane%0d.hex does not hold %0d words", name, lane, words_expected[lane]));
+      end
+      sops += count_flags(lane, 512);
+      eops += count_flags(lane, 513);
+    end
+    if (sops != int'(counts_mem[5]) || eops != int'(counts_mem[5])) begin
+      fail($sformatf("case %s: %0d headers and %0d CRC words for %0d pages", name, sops, eops, counts_mem[5]));
+    end
+    if (failures > 0) finish_run();
+    reset_scoreboard();
+    note($sformatf("case %s: %0d beats, %0d pages, %0d order errors", name, beat_count, counts_mem[5], counts_mem[6]));
+  endtask
+
+  // ===========================================================================
+  // Tile structure of a case
+  // ===========================================================================
+
+  // Marks each beat that opens a tile and returns the number of order errors
+  function automatic int analyse_tiles(input logic [127:0] head_map);
+    bit          open  [LANE_COUNT];
+    logic [5:0]  head  [LANE_COUNT];
+    logic [6:0]  layer [LANE_COUNT];
+    logic        kind  [LANE_COUNT];
+    logic [15:0] token [LANE_COUNT];
+    logic [1:0]  beat  [LANE_COUNT];
+    int          errors;
+
+    errors = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) open[lane] = 1'b0;
+    for (int i = 0; i < beat_count; i++) begin
+      logic [551:0] line;
+      int           lane;
+      bit           follows;
+
+      line = stim_mem[i];
+      lane = int'(head_map[2 * int'(line[517:512]) +: 2]);
+      follows = open[lane] && line[517:512] == head[lane] && line[524:518] == layer[lane]
+                && line[541] == kind[lane]
+                && ((line[543:542] == beat[lane] + 2'd1 && line[540:525] == token[lane])
+                    || (beat[lane] == 2'd3 && line[543:542] == 2'd0 && line[540:525] == token[lane] + 16'd1));
+      tile_opens[i] = !follows;
+      if (!follows && (open[lane] || line[543:542] != 2'd0)) errors++;
+
+      open[lane]  = 1'b1;
+      head[lane]  = line[517:512];
+      layer[lane] = line[524:518];
+      kind[lane]  = line[541];
+      token[lane] = line[540:525];
+      beat[lane]  = line[543:542];
+      if (line[543:542] == 2'd3 && (line[528:525] == 4'hF || line[544])) open[lane] = 1'b0;
+    end
+    return errors;
+  endfunction
+
+  // ===========================================================================
+  // Scoreboard
+  // ===========================================================================
+  function automatic void reset_scoreboard();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      expect_index[lane] = 0;
+      page_start[lane]   = 0;
+      page_open[lane]    = 1'b0;
+      pages_done[lane]   = 0;
+    end
+  endfunction
+
+  function automatic void header_field(input int index, output int lsb, output int width, output string name);
+    case (index)
+      0:       begin lsb = 0;   width = 16; name = "first_token";    end
+      1:       begin lsb = 16;  width = 5;  name = "token_count";    end
+      2:       begin lsb = 24;  width = 6;  name = "head";           end
+      3:       begin lsb = 32;  width = 7;  name = "layer";          end
+      4:       begin lsb = 40;  width = 1;  name = "value";          end
+      5:       begin lsb = 41;  width = 1;  name = "int4";           end
+      6:       begin lsb = 42;  width = 1;  name = "closed_early";   end
+      7:       begin lsb = 43;  width = 1;  name = "opened_mid_row"; end
+      8:       begin lsb = 48;  width = 2;  name = "lane";           end
+      9:       begin lsb = 128; width = 16; name = "sequence";       end
+      default: begin lsb = 144; width = 8;  name = "length";         end
+    endcase
+  endfunction
+
+  function automatic string header_diff(input logic [511:0] got, input logic [511:0] want);
+    string        text;
+    logic [511:0] covered;
+
+    text    = "header";
+    covered = '0;
+    for (int f = 0; f < 11; f++) begin
+      int          lsb;
+      int          width;
+      string       name;
+      logic [31:0] mask;
+      logic [31:0] got_field;
+      logic [31:0] want_field;
+
+      header_field(f, lsb, width, name);
+      mask       = (32'd1 << width) - 32'd1;
+      got_field  = 32'(got >> lsb) & mask;
+      want_field = 32'(want >> lsb) & mask;
+      if (got_field != want_field) begin
+        text = {text, $sformatf(" %s=0x%0h (expected 0x%0h)", name, got_field, want_field)};
+      end
+      covered |= 512'(mask) << lsb;
+    end
+    if ((got & ~covered) != (want & ~covered)) text = {text, " reserved bits differ"};
+    return text;
+  endfunction
+
+  function automatic string code_place(input int code, input bit value);
+    if (value) return $sformatf("row %0d channel %0d", code / 128, code % 128);
+    return $sformatf("channel %0d row %0d", code / 16, code % 16);
+  endfunction
+
+  function automatic string data_diff(input int lane, input int word, input logic [511:0] got,
+                                      input logic [511:0] want);
+    logic [511:0] header;
+    bit           value;
+    bit           int4;
+    int           length;
+    int           code_first;
+    int           differing;
+    int           first;
+
+    header     = page_header[lane];
+    value      = header[40];
+    int4       = header[41];
+    length     = int'(header[151:144]);
+    code_first = value ? 2 : 5;
+    differing  = 0;
+    first      = -1;
+
+    // CRC word
+    if (word == length - 1) begin
+      return $sformatf("crc 0x%08h (expected 0x%08h)%s", got[31:0], want[31:0],
+                       got[511:32] != want[511:32] ? ", bits 511:32 differ" : "");
+    end
+
+    // Scale words
+    if (word < code_first) begin
+      string place;
+      for (int i = 0; i < 32; i++) begin
+        if (got[16 * i +: 16] != want[16 * i +: 16]) begin
+          differing++;
+          if (first < 0) first = i;
+        end
+      end
+      if (value) place = first < 16 ? $sformatf("row %0d", first) : "bits 511:256";
+      else place = $sformatf("channel %0d", 32 * (word - 1) + first);
+      return $sformatf("%0d scales differ, first at %s: 0x%04h (expected 0x%04h)",
+                       differing, place, got[16 * first +: 16], want[16 * first +: 16]);
+    end
+
+    // Code words
+    for (int j = 0; j < 64; j++) begin
+      if (got[8 * j +: 8] != want[8 * j +: 8]) begin
+        differing++;
+        if (first < 0) first = j;
+      end
+    end
+    begin
+      int   region_byte;
+      int   code;
+      logic [7:0] got_byte;
+      logic [7:0] want_byte;
+
+      region_byte = (word - code_first) * 64 + first;
+      got_byte    = got[8 * first +: 8];
+      want_byte   = want[8 * first +: 8];
+      if (int4) code = 2 * region_byte + (got_byte[3:0] == want_byte[3:0] ? 1 : 0);
+      else code = region_byte;
+      return $sformatf("%0d code bytes differ, first is region byte %0d (%s code %0d, %s): 0x%02h (expected 0x%02h)",
+                       differing, region_byte, int4 ? "INT4" : "INT8", code, code_place(code, value),
+                       got_byte, want_byte);
+    end
+  endfunction
+
+  function automatic void egress_word(input logic [1:0] lane_bits, input logic [511:0] data,
+                                      input logic sop, input logic eop);
+    int           lane;
+    int           index;
+    int           word;
+    logic [513:0] want;
+
+    lane = int'(lane_bits);
+    words_received++;
+    if (eop) pages_total++;
+
+    if (capture_enable) begin
+      if (capture_count < CAPTURE_WORDS) begin
+        capture_data[capture_count] = data;
+        capture_lane[capture_count] = lane_bits;
+        capture_sop[capture_count]  = sop;
+        capture_eop[capture_count]  = eop;
+      end
+      capture_count++;
+      return;
+    end
+
+    index = expect_index[lane];
+    if (index >= words_expected[lane]) begin
+      fail($sformatf("lane %0d: word beyond the %0d expected (sop %b eop %b, first bits 0x%08h)",
+                     lane, words_expected[lane], sop, eop, data[31:0]));
+      return;
+    end
+    want = expect_mem[lane * MAX_WORDS + index];
+    if (want[512]) begin
+      page_start[lane]  = index;
+      page_open[lane]   = 1'b1;
+      page_header[lane] = want[511:0];
+    end
+    word = index - page_start[lane];
+
+    if ({eop, sop, data} !== want) begin
+      string detail;
+      if (want[512]) detail = header_diff(data, want[511:0]);
+      else if (data !== want[511:0]) detail = data_diff(lane, word, data, want[511:0]);
+      else detail = "data matches";
+      fail($sformatf("lane %0d page %0d word %0d (lane word %0d): sop %b eop %b (expected %b %b), %s",
+                     lane, pages_done[lane], word, index, sop, eop, want[512], want[513], detail));
+    end
+
+    expect_index[lane] = index + 1;
+    if (want[513]) begin
+      page_open[lane] = 1'b0;
+      pages_done[lane]++;
+    end
+  endfunction
+
+  // The receiver drops a page left open when eg_active falls and restarts its count
+  function automatic void drop_open_pages();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (page_open[lane]) begin
+        expect_index[lane] = page_start[lane];
+        page_open[lane]    = 1'b0;
+        pages_dropped++;
+      end
+    end
+    credits_out = 0;
+  endfunction
+
+  function automatic bit all_words_received();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (expect_index[lane] < words_expected[lane]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit page_in_progress();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (page_open[lane]) begin
+        int sent;
+        sent = expect_index[lane] - page_start[lane];
+        if (sent >= 2 && int'(page_header[lane][151:144]) - sent >= 10) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Register model
+  // ===========================================================================
+  function automatic void model_reset();
+    model_ctrl       = CTRL_RESET;
+    model_beat_count = '0;
+    model_page_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      model_code_width[i] = '0;
+      model_head_map[i]   = HEAD_MAP_RESET;
+    end
+    kv_stop_from  = NEVER;
+    write_pending = 1'b0;
+    request_busy  = 1'b0;
+  endfunction
+
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] data);
+    case (address[11:2])
+      ADDR_CTRL[11:2]: begin
+        if (model_ctrl[0] && !data[0]) kv_stop_from = cycle + 2;
+        model_ctrl = data;
+      end
+      ADDR_CODE_WIDTH0[11:2]:       model_code_width[0] = data;
+      ADDR_CODE_WIDTH0[11:2] + 1:   model_code_width[1] = data;
+      ADDR_CODE_WIDTH0[11:2] + 2:   model_code_width[2] = data;
+      ADDR_CODE_WIDTH0[11:2] + 3:   model_code_width[3] = data;
+      ADDR_HEAD_MAP0[11:2]:         model_head_map[0] = data;
+      ADDR_HEAD_MAP0[11:2] + 1:     model_head_map[1] = data;
+      ADDR_HEAD_MAP0[11:2] + 2:     model_head_map[2] = data;
+      ADDR_HEAD_MAP0[11:2] + 3:     model_head_map[3] = data;
+      ADDR_BEAT_COUNT[11:2]:        model_beat_count = data + 32'(prev_beat);
+      ADDR_PAGE_COUNT[11:2]:        model_page_count = data + 32'(prev_eop);
+      default: ;
+    endcase
+  endfunction
+
+  // STATUS, ERROR_COUNT and CREDIT_COUNT follow internal timing, so the tests check them at rest
+  function automatic logic [31:0] model_read(input logic [11:0] address, output bit exact);
+    exact = 1'b1;
+    case (address[11:2])
+      ADDR_ID[11:2]:                return ID_RESET;
+      ADDR_CTRL[11:2]:              return model_ctrl;
+      ADDR_CODE_WIDTH0[11:2]:       return model_code_width[0];
+      ADDR_CODE_WIDTH0[11:2] + 1:   return model_code_width[1];
+      ADDR_CODE_WIDTH0[11:2] + 2:   return model_code_width[2];
+      ADDR_CODE_WIDTH0[11:2] + 3:   return model_code_width[3];
+      ADDR_HEAD_MAP0[11:2]:         return model_head_map[0];
+      ADDR_HEAD_MAP0[11:2] + 1:     return model_head_map[1];
+      ADDR_HEAD_MAP0[11:2] + 2:     return model_head_map[2];
+      ADDR_HEAD_MAP0[11:2] + 3:     return model_head_map[3];
+      ADDR_BEAT_COUNT[11:2]:        return model_beat_count;
+      ADDR_PAGE_COUNT[11:2]:        return model_page_count;
+      ADDR_STATUS[11:2],
+      ADDR_ERROR_COUNT[11:2],
+      ADDR_CREDIT_COUNT[11:2]: begin
+        exact = 1'b0;
+        return '0;
+      end
+      default:                      return '0;
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Monitor
+  // ===========================================================================
+  function automatic void check_outputs(input bit reset_state);
+    if ($isunknown({kv_ready, eg_active, eg_valid, eg_lane, eg_sop, eg_eop, reg_ack})) begin
+      fail("unknown value on a control output");
+    end
+    if (reset_state && kv_ready !== 1'b0) fail("kv_ready high while the block is in reset");
+    if (reset_state && eg_valid !== 1'b0) fail("eg_valid high while the block is in reset");
+    if (reset_state && reg_ack !== 1'b0) fail("reg_ack high while the block is in reset");
+    if (eg_active !== !reset_state) begin
+      fail($sformatf("eg_active is %b, expected %b", eg_active, !reset_state));
+    end
+    if (eg_valid !== 1'b1 && (eg_data !== '0 || eg_lane !== '0 || eg_sop !== 1'b0 || eg_eop !== 1'b0)) begin
+      fail("eg_data, eg_lane, eg_sop or eg_eop not zero while eg_valid is low");
+    end
+    if (reg_ack !== 1'b1 && reg_rdata !== '0) begin
+      fail($sformatf("reg_rdata is 0x%08h while reg_ack is low", reg_rdata));
+    end
+    if (!model_ctrl[0] && cycle >= kv_stop_from && kv_ready !== 1'b0) begin
+      fail($sformatf("kv_ready high %0d cycles after CTRL bit 0 was cleared", cycle - kv_stop_from + 2));
+    end
+  endfunction
+
+  function automatic void check_register_ack();
+    if (reg_ack) begin
+      if (request_busy && ack_due == cycle) begin
+        reg_result       = reg_rdata;
+        reg_result_valid = 1'b1;
+        request_busy     = 1'b0;
+        last_ack_cycle   = cycle;
+        last_progress    = cycle;
+        if (read_exact && reg_rdata !== read_expect) begin
+          fail($sformatf("register 0x%03h read 0x%08h, expected 0x%08h", read_address, reg_rdata, read_expect));
+        end
+        if (read_address[11:2] == ADDR_STATUS[11:2]) begin
+          if (reg_rdata[0] !== active_prev) fail("STATUS bit 0 differs from eg_active");
+          if (reg_rdata[31:6] !== '0) fail($sformatf("STATUS reads 0x%08h, bits 31:6 not zero", reg_rdata));
+        end
+        if (read_address[11:2] == ADDR_CREDIT_COUNT[11:2] && reg_rdata[31:12] !== '0) begin
+          fail($sformatf("CREDIT_COUNT reads 0x%08h, above 12 bits", reg_rdata));
+        end
+      end else begin
+        fail("reg_ack without an outstanding request, or in the wrong cycle");
+      end
+    end else if (request_busy && ack_due == cycle) begin
+      fail($sformatf("no reg_ack for the request to 0x%03h in cycle %0d", read_address, cycle - 2));
+      request_busy = 1'b0;
+    end
+  endfunction
+
+  function automatic void capture_request(input bit reset_edge);
+    if (!reg_req) return;
+    if (reset_edge) return;
+    if (request_busy) begin
+      requests_ignored++;
+      return;
+    end
+    if (last_ack_cycle == cycle) begin
+      fail("testbench issued a register request in the cycle of reg_ack");
+      return;
+    end
+    request_busy     = 1'b1;
+    ack_due          = cycle + 2;
+    read_address     = reg_addr;
+    read_expect      = model_read(reg_addr, read_exact);
+    if (reg_we) begin
+      write_pending = 1'b1;
+      write_address = reg_addr;
+      write_data    = reg_wdata;
+    end
+  endfunction
+
+  function automatic void track_kv(input bit reset_state);
+    if (kv_valid && kv_ready) begin
+      if (drive_offering) accept_cycle[drive_next] = cycle;
+      beats_accepted++;
+      last_progress = cycle;
+    end
+    if (kv_valid && !kv_ready && !reset_state) kv_blocked_run++;
+    else kv_blocked_run = 0;
+    if (kv_blocked_run > kv_blocked_longest) kv_blocked_longest = kv_blocked_run;
+  endfunction
+
+  function automatic void track_egress();
+    if (active_prev && !eg_active) drop_open_pages();
+    if (eg_valid === 1'b1) begin
+      if (credits_out <= 0) begin
+        fail($sformatf("lane %0d word sent without a credit", eg_lane));
+      end else begin
+        credits_out--;
+      end
+      egress_word(eg_lane, eg_data, eg_sop, eg_eop);
+      last_progress = cycle;
+    end
+    if (cr_valid && eg_active) begin
+      credits_out += int'(cr_count);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit reset_state;
+    bit reset_edge;
+
+    // A reset sampled at edge k reaches every register at edge k+3
+    rst_history = {rst_history[6:0], !rst_n};
+    reset_state = rst_history[4];
+    reset_edge  = rst_history[3];
+    if (reset_edge && first_reset_cycle == NEVER) first_reset_cycle = cycle;
+    checking = cycle > first_reset_cycle;
+
+    // Outputs of this cycle
+    if (checking) begin
+      check_outputs(reset_state);
+      check_register_ack();
+      track_kv(reset_state);
+      track_egress();
+    end
+
+    // Register updates at this edge
+    if (reset_edge) begin
+      model_reset();
+    end else if (checking) begin
+      if (prev_beat) model_beat_count++;
+      if (prev_eop) model_page_count++;
+      if (write_pending) model_write(write_address, write_data);
+      write_pending = 1'b0;
+    end
+    if (checking) capture_request(reset_edge);
+
+    prev_beat   = checking && kv_valid && kv_ready;
+    prev_eop    = checking && eg_valid && eg_eop;
+    kv_taken    = kv_valid && kv_ready;
+    active_prev = eg_active;
+    cycle++;
+
+    // Watchdog
+    if (cycle >= CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: run reached %0d cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+    if (checking && cycle - last_progress > IDLE_LIMIT) begin
+      fail($sformatf("watchdog: no beat, word or acknowledge for %0d cycles", IDLE_LIMIT));
+      finish_run();
+    end
+  end
+
+  // ===========================================================================
+  // K/V driver
+  // ===========================================================================
+
+  // Inputs change on the falling edge, half a cycle away from the sampling edge
+  always @(negedge clk) begin
+    if (drive_offering && kv_taken) begin
+      drive_offering = 1'b0;
+      drive_next++;
+      drive_gap = 0;
+    end
+
+    if (!drive_run || cycle >= drive_stop_cycle) begin
+      drive_offering = 1'b0;
+    end else if (!drive_offering && drive_next < drive_end
+                 && !(drive_next >= drive_hold_index && cycle < drive_release_cycle)) begin
+      if (drive_gap < gap_of(drive_next)) drive_gap++;
+      else drive_offering = 1'b1;
+    end
+
+    if (drive_offering) begin
+      kv_valid = 1'b1;
+      kv_data  = stim_mem[drive_next][511:0];
+      kv_head  = stim_mem[drive_next][517:512];
+      kv_layer = stim_mem[drive_next][524:518];
+      kv_token = stim_mem[drive_next][540:525];
+      kv_value = stim_mem[drive_next][541];
+      kv_beat  = stim_mem[drive_next][543:542];
+      kv_last  = stim_mem[drive_next][544];
+    end else begin
+      kv_valid = 1'b0;
+      if (idle_junk) begin
+        for (int i = 0; i < 16; i++) kv_data[32 * i +: 32] = junk_next();
+        {kv_head, kv_layer, kv_token, kv_value, kv_beat, kv_last} = 33'(junk_next());
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Egress receiver
+  // ===========================================================================
+
+  // Words are consumed as they arrive, so the free depth is what is not lent out
+  always @(negedge clk) begin
+    int available;
+    int give;
+
+    give = 0;
+    if (checking && eg_active === 1'b1) begin
+      available = receiver_depth - credits_out;
+      if (stall_left > 0) begin
+        stall_left--;
+      end else if (gap_percent > 0 && credit_below(100) < gap_percent) begin
+        stall_left = 1 + credit_below(gap_max);
+      end
+      if (!credit_hold && stall_left == 0 && available > 0
+          && (available >= chunk_goal || available == receiver_depth || credit_flush)) begin
+        give       = available > 255 ? 255 : available;
+        chunk_goal = 1 + credit_below(chunk_max);
+      end
+    end else begin
+      stall_left = 0;
+    end
+    cr_valid = give > 0;
+    if (give > 0) cr_count = 8'(give);
+    else if (idle_junk) cr_count = 8'(junk_next());
+    else cr_count = '0;
+  end
+
+  // ===========================================================================
+  // Register master
+  // ===========================================================================
+
+  // Starts at a falling edge and returns at the falling edge of cycle n+3
+  task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output bit acked);
+    int request;
+
+    request          = cycle;
+    reg_result_valid = 1'b0;
+    reg_req          = 1'b1;
+    reg_we           = write;
+    reg_addr         = address;
+    reg_wdata        = data;
+    @(negedge clk);
+    reg_req   = 1'b0;
+    reg_we    = 1'(junk_next());
+    reg_addr  = 12'(junk_next());
+    reg_wdata = junk_next();
+    while (cycle < request + 3) @(negedge clk);
+    value = reg_result;
+    acked = reg_result_valid;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit          acked;
+    reg_access(1'b1, address, data, value, acked);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit acked;
+    reg_access(1'b0, address, '0, value, acked);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    bit          acked;
+    reg_access(1'b0, address, '0, value, acked);
+    if (!acked) fail($sformatf("%s read got no acknowledge", name));
+    else if (value !== expected) fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, value, expected));
+  endtask
+
+  // The held beat is offered in cycle n+2, the first cycle after the write takes effect
+  task automatic reg_write_release(input logic [11:0] address, input logic [31:0] data);
+    drive_release_cycle = cycle + 2;
+    reg_write(address, data);
+  endtask
+
+  // ===========================================================================
+  // Sequences
+  // ===========================================================================
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  // Eight cycles of reset from time zero, then the first cycle with eg_active high
+  task automatic start_block();
+    wait_until(8);
+    rst_n = 1'b1;
+    wait_until(8 + 5);
+  endtask
+
+  task automatic program_config();
+    for (int i = 0; i < 4; i++) reg_write(ADDR_CODE_WIDTH0 + 12'(4 * i), config_mem[i]);
+    for (int i = 0; i < 4; i++) reg_write(ADDR_HEAD_MAP0 + 12'(4 * i), config_mem[4 + i]);
+  endtask
+
+  task automatic send_beats(input int first, input int last);
+    drive_next       = first;
+    drive_end        = last;
+    drive_gap        = 0;
+    drive_offering   = 1'b0;
+    drive_stop_cycle = NEVER;
+    drive_run        = 1'b1;
+    credit_flush     = 1'b0;
+  endtask
+
+  task automatic wait_beats(input int count);
+    while (drive_next < count) @(negedge clk);
+  endtask
+
+  // Chunked credit returns are flushed once the last word is in
+  task automatic wait_for_case();
+    while (!(drive_next >= drive_end && !drive_offering && all_words_received())) @(negedge clk);
+    credit_flush = 1'b1;
+    wait_cycles(64);
+  endtask
+
+  task automatic check_reset_values(input int credits);
+    reg_expect(ADDR_ID, ID_RESET, "ID");
+    reg_expect(ADDR_CTRL, CTRL_RESET, "CTRL");
+    reg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS");
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(ADDR_CODE_WIDTH0 + 12'(4 * i), '0, $sformatf("CODE_WIDTH%0d", i));
+      reg_expect(ADDR_HEAD_MAP0 + 12'(4 * i), HEAD_MAP_RESET, $sformatf("HEAD_MAP%0d", i));
+    end
+    reg_expect(ADDR_BEAT_COUNT, '0, "BEAT_COUNT");
+    reg_expect(ADDR_PAGE_COUNT, '0, "PAGE_COUNT");
+    reg_expect(ADDR_ERROR_COUNT, '0, "ERROR_COUNT");
+    reg_expect(ADDR_CREDIT_COUNT, 32'(credits), "CREDIT_COUNT");
+  endtask
+
+  task automatic check_end_state(input logic [31:0] beats, input logic [31:0] pages, input logic [31:0] errors);
+    reg_expect(ADDR_BEAT_COUNT, beats, "BEAT_COUNT");
+    reg_expect(ADDR_PAGE_COUNT, pages, "PAGE_COUNT");
+    reg_expect(ADDR_ERROR_COUNT, errors, "ERROR_COUNT");
+    reg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS");
+    reg_expect(ADDR_CREDIT_COUNT, 32'(credits_out), "CREDIT_COUNT");
+    if (credits_out != receiver_depth) fail("receiver did not get its whole depth back");
+  endtask
+
+  task automatic run_start(input string name);
+    load_case(name);
+    start_block();
+    program_config();
+    send_beats(0, beat_count);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    start_block();
+    program_config();
+    send_beats(0, beat_count);
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
+  endtask
+
+  // Elements per cycle between the acceptance of two beats, not counting the case's own gaps
+  function automatic real element_rate(input int first, input int last);
+    int cycles;
+    cycles = accept_cycle[last] - accept_cycle[first];
+    for (int i = first + 1; i <= last; i++) cycles -= gap_of(i);
+    if (cycles <= 0) return 0.0;
+    return real'((last - first) * ELEMENTS) / real'(cycles);
+  endfunction
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+  task automatic test_workload();
+    int  window_first;
+    int  pause_beat;
+    int  pause_end;
+    int  after_first;
+    int  after_last;
+    real rate;
+    real rate_after;
+    real floor;
+
+    idle_junk = 1'b0;
+    run_start("workload");
+    window_first = 2 * RATE_PERIOD;
+    pause_beat   = (beat_count * 2 / 5 + RATE_PERIOD / 2) / RATE_PERIOD * RATE_PERIOD;
+    after_last   = (beat_count / RATE_PERIOD - 1) * RATE_PERIOD;
+
+    // Credit pause of 40 cycles once the block has used every credit
+    wait_beats(pause_beat);
+    credit_hold = 1'b1;
+    while (credits_out > 0) @(negedge clk);
+    note("block out of credits, pause of 40 cycles");
+    wait_cycles(40);
+    credit_hold = 1'b0;
+    pause_end   = cycle;
+    wait_until(pause_end + 256);
+    after_first = (drive_next + RATE_PERIOD - 1) / RATE_PERIOD * RATE_PERIOD;
+
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
+
+    if (pause_beat - window_first < RATE_PERIOD || after_last - after_first < RATE_PERIOD) begin
+      fail("workload case too short for the rate windows");
+      return;
+    end
+    rate       = element_rate(window_first, pause_beat);
+    rate_after = element_rate(after_first, after_last);
+    floor      = 3.98 * DATAPATHS;
+    $display("FIGURE elements_per_cycle %.3f", rate);
+    $display("FIGURE elements_per_cycle_after_pause %.3f", rate_after);
+    $display("FIGURE datapaths %0d", DATAPATHS);
+    note($sformatf("rate windows: beats %0d to %0d, and %0d to %0d after the pause", window_first,
+                   pause_beat, after_first, after_last));
+    if (rate < floor) fail($sformatf("elements per cycle %.3f below %.2f", rate, floor));
+    if (rate_after < floor) fail($sformatf("elements per cycle after the pause %.3f below %.2f", rate_after, floor));
+  endtask
+
+  task automatic test_burst();
+    real rate;
+    real floor;
+
+    run_start("burst");
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
+    rate  = element_rate(RATE_PERIOD, (beat_count / RATE_PERIOD - 1) * RATE_PERIOD);
+    floor = 0.4 * 4 * DATAPATHS;
+    $display("FIGURE elements_per_cycle_burst %.3f", rate);
+    if (rate < floor) fail($sformatf("row burst elements per cycle %.3f below %.2f", rate, floor));
+  endtask
+
+  task automatic test_backpressure();
+    int          stall_begin;
+    logic [31:0] value;
+
+    gap_percent = 15;
+    gap_max     = 10;
+    chunk_max   = 8;
+    run_start("backpressure");
+
+    // Long stall: the page buffer fills and the block stops taking beats
+    wait_beats(beat_count / 8);
+    credit_hold = 1'b1;
+    stall_begin = cycle;
+    wait_cycles(600);
+    if (credits_out != 0) fail("block still holds credits after 600 cycles without a return");
+    reg_read(ADDR_STATUS, value);
+    if (!value[5]) fail($sformatf("STATUS 0x%08h does not show held words during a credit stall", value));
+    reg_expect(ADDR_CREDIT_COUNT, '0, "CREDIT_COUNT");
+    wait_until(stall_begin + 800);
+    credit_hold = 1'b0;
+
+    // Random gaps, then a second stall
+    wait_cycles(300);
+    credit_hold = 1'b1;
+    wait_cycles(500);
+    credit_hold = 1'b0;
+
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
+    note($sformatf("longest K/V stall %0d cycles", kv_blocked_longest));
+    if (kv_blocked_longest < 100) fail("credit stalls did not hold back the K/V input");
+  endtask
+
+  task automatic test_random();
+    gap_percent = 20;
+    gap_max     = 40;
+    chunk_max   = 16;
+    run_case("random");
+  endtask
+
+  task automatic test_credits();
+    receiver_depth = MAX_CREDITS;
+    load_case("short");
+    start_block();
+    wait_cycles(24);
+    reg_expect(ADDR_CREDIT_COUNT, MAX_CREDITS, "CREDIT_COUNT");
+    program_config();
+    send_beats(0, beat_count);
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
+  endtask
+
+  task automatic test_trickle();
+    receiver_depth = 1;
+    run_case("order");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [31:0]  patterns [4];
+    logic [11:0]  unmapped [12];
+    logic [31:0]  value;
+    logic [127:0] map_bits;
+    bit           present [64];
+    int           window_first;
+    int           window_last;
+    int           previous_open;
+    int           counter_beat;
+    int           stop_beat;
+    int           beats_before;
+    int           pages_before;
+    int           request;
+    int           ignored_before;
+    logic [31:0]  beat_written;
+    logic [31:0]  page_written;
+
+    load_case("widths");
+    credit_hold = 1'b1;
+    start_block();
+
+    // Reset values, before any credit is returned
+    check_reset_values(0);
+    credit_hold = 1'b0;
+    wait_cycles(8);
+    reg_expect(ADDR_CREDIT_COUNT, 32'(receiver_depth), "CREDIT_COUNT");
+
+    // Read and write
+    patterns = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000};
+    foreach (patterns[p]) begin
+      for (int i = 0; i < 4; i++) begin
+        reg_write(ADDR_CODE_WIDTH0 + 12'(4 * i), patterns[p] ^ 32'(i));
+        reg_write(ADDR_HEAD_MAP0 + 12'(4 * i), ~patterns[p] ^ 32'(i << 8));
+      end
+      reg_write(ADDR_BEAT_COUNT, patterns[p]);
+      reg_write(ADDR_PAGE_COUNT, ~patterns[p]);
+      reg_write(ADDR_ERROR_COUNT, patterns[p] ^ 32'h0F0F_0F0F);
+      for (int i = 0; i < 4; i++) begin
+        reg_read(ADDR_CODE_WIDTH0 + 12'(4 * i), value);
+        reg_read(ADDR_HEAD_MAP0 + 12'(4 * i), value);
+      end
+      reg_read(ADDR_BEAT_COUNT, value);
+      reg_read(ADDR_PAGE_COUNT, value);
+      reg_expect(ADDR_ERROR_COUNT, patterns[p] ^ 32'h0F0F_0F0F, "ERROR_COUNT");
+    end
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_read(ADDR_CTRL, value);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_read(ADDR_CTRL, value);
+
+    // Read-only registers ignore writes
+    foreach (patterns[p]) begin
+      reg_write(ADDR_ID, patterns[p]);
+      reg_write(ADDR_STATUS, patterns[p]);
+      reg_write(ADDR_CREDIT_COUNT, patterns[p]);
+      reg_read(ADDR_ID, value);
+      reg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS");
+      reg_expect(ADDR_CREDIT_COUNT, 32'(receiver_depth), "CREDIT_COUNT");
+    end
+
+    // Address bits 1:0, and addresses that are not listed
+    reg_read(12'h001, value);
+    reg_read(12'h002, value);
+    reg_read(12'h003, value);
+    reg_write(12'h013, 32'h1357_9BDF);
+    reg_read(ADDR_CODE_WIDTH0, value);
+    unmapped = '{12'h00C, 12'h030, 12'h03C, 12'h050, 12'h07C, 12'h080,
+                 12'h100, 12'h440, 12'h800, 12'h84C, 12'hC10, 12'hFFC};
+    foreach (unmapped[i]) reg_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) reg_read(unmapped[i], value);
+    reg_read(ADDR_ID, value);
+    reg_read(ADDR_CTRL, value);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(ADDR_CODE_WIDTH0 + 12'(4 * i), value);
+      reg_read(ADDR_HEAD_MAP0 + 12'(4 * i), value);
+    end
+    reg_read(ADDR_BEAT_COUNT, value);
+    reg_read(ADDR_PAGE_COUNT, value);
+    reg_expect(ADDR_ERROR_COUNT, 32'h0F0F_0F0F, "ERROR_COUNT");
+
+    // A second pulse while a read is outstanding is ignored
+    ignored_before   = requests_ignored;
+    request          = cycle;
+    reg_req          = 1'b1;
+    reg_we           = 1'b0;
+    reg_addr         = ADDR_ID;
+    @(negedge clk);
+    reg_we           = 1'b1;
+    reg_addr         = ADDR_CODE_WIDTH0;
+    reg_wdata        = 32'hDEAD_BEEF;
+    @(negedge clk);
+    reg_req          = 1'b0;
+    wait_until(request + 5);
+    if (requests_ignored != ignored_before + 1) fail("the pulse while a request was outstanding was not seen");
+    reg_read(ADDR_CODE_WIDTH0, value);
+
+    // Plan the traffic: the longest run of beats that open no tile, in the first half
+    map_bits = {config_mem[7], config_mem[6], config_mem[5], config_mem[4]};
+    if (analyse_tiles(map_bits) != int'(counts_mem[6])) fail("order errors of the case differ from counts.hex");
+    window_first  = 0;
+    window_last   = 0;
+    previous_open = -1;
+    for (int i = 0; i <= beat_count / 2; i++) begin
+      if (tile_opens[i]) begin
+        if (previous_open >= beat_count / 8 && i - previous_open - 1 > window_last - window_first) begin
+          window_first = previous_open + 1;
+          window_last  = i;
+        end
+        previous_open = i;
+      end
+    end
+    if (window_last - window_first < 8) begin
+      fail("case widths has no run of beats without a tile opening");
+      return;
+    end
+    foreach (present[h]) present[h] = 1'b0;
+    for (int i = window_first; i < window_last; i++) present[head_of(i)] = 1'b1;
+    note($sformatf("configuration changes while beats %0d to %0d are sent", window_first, window_last - 1));
+
+    // Wrong configuration until the first beat
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDR_CODE_WIDTH0 + 12'(4 * i), ~config_mem[i]);
+      reg_write(ADDR_HEAD_MAP0 + 12'(4 * i), rotate_map(config_mem[4 + i], 16'hFFFF));
+    end
+    reg_write(ADDR_ERROR_COUNT, 32'h7);
+    drive_hold_index    = 0;
+    drive_release_cycle = NEVER;
+    send_beats(0, beat_count);
+
+    // Correct configuration, with the head map of the first beat written last
+    for (int i = 0; i < 4; i++) begin
+      if (i != int'(layer_of(0)) / 32) reg_write(ADDR_CODE_WIDTH0 + 12'(4 * i), config_mem[i]);
+      if (i != int'(head_of(0)) / 16) reg_write(ADDR_HEAD_MAP0 + 12'(4 * i), config_mem[4 + i]);
+    end
+    reg_write(ADDR_CODE_WIDTH0 + 12'(4 * (int'(layer_of(0)) / 32)), config_mem[int'(layer_of(0)) / 32]);
+    reg_write_release(ADDR_HEAD_MAP0 + 12'(4 * (int'(head_of(0)) / 16)), config_mem[4 + int'(head_of(0)) / 16]);
+    drive_hold_index    = window_first;
+    drive_release_cycle = NEVER;
+
+    // Inverted code widths, and other lanes for heads that send nothing, while tiles are open
+    wait_beats(window_first);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDR_HEAD_MAP0 + 12'(4 * i), rotate_map(config_mem[4 + i], absent_heads(present, i)));
+    end
+    for (int i = 0; i < 3; i++) reg_write(ADDR_CODE_WIDTH0 + 12'(4 * i), ~config_mem[i]);
+    reg_write_release(ADDR_CODE_WIDTH0 + 12'hC, ~config_mem[3]);
+    drive_hold_index    = window_last;
+    drive_release_cycle = NEVER;
+
+    // Restore before the next tile opens, with its code width register last
+    wait_beats(window_last);
+    for (int i = 0; i < 4; i++) reg_write(ADDR_HEAD_MAP0 + 12'(4 * i), config_mem[4 + i]);
+    for (int i = 0; i < 4; i++) begin
+      if (i != int'(layer_of(window_last)) / 32) reg_write(ADDR_CODE_WIDTH0 + 12'(4 * i), config_mem[i]);
+    end
+    reg_write_release(ADDR_CODE_WIDTH0 + 12'(4 * (int'(layer_of(window_last)) / 32)),
+                      config_mem[int'(layer_of(window_last)) / 32]);
+    drive_hold_index = NEVER;
+
+    // Counter writes during traffic
+    counter_beat = beat_count / 2 + 8;
+    stop_beat    = beat_count * 3 / 4;
+    wait_beats(counter_beat);
+    beats_before = beats_accepted;
+    beat_written = 32'hFFFF_FF00;
+    reg_write(ADDR_BEAT_COUNT, beat_written);
+    repeat (3) begin
+      wait_cycles(17);
+      reg_read(ADDR_BEAT_COUNT, value);
+    end
+    pages_before = pages_total;
+    page_written = 32'hFFFF_FFFE;
+    reg_write(ADDR_PAGE_COUNT, page_written);
+    repeat (3) begin
+      wait_cycles(23);
+      reg_read(ADDR_PAGE_COUNT, value);
+    end
+    if (drive_next >= stop_beat) fail("traffic ran past the CTRL step before it started");
+
+    // CTRL bit 0 low stops the K/V input
+    wait_beats(stop_beat);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_cycles(40);
+    reg_read(ADDR_BEAT_COUNT, value);
+    if (!kv_valid) fail("no beat offered while CTRL bit 0 was low");
+    reg_write(ADDR_CTRL, 32'h1);
+
+    wait_for_case();
+    check_end_state(beat_written + 32'(beats_accepted - beats_before),
+                    page_written + 32'(pages_total - pages_before), 32'h7 + counts_mem[6]);
+  endtask
+
+  // Moves the heads marked in select to the next lane
+  function automatic logic [31:0] rotate_map(input logic [31:0] map, input logic [15:0] select);
+    logic [31:0] result;
+    result = map;
+    for (int j = 0; j < 16; j++) begin
+      if (select[j]) result[2 * j +: 2] = map[2 * j +: 2] + 2'd1;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [15:0] absent_heads(input bit present [64], input int register);
+    logic [15:0] select;
+    for (int j = 0; j < 16; j++) select[j] = !present[16 * register + j];
+    return select;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+
+  // Head 0 beats for lane 0: rows of tokens 0x10 and 0x11, then a closed row of token 0x123
+  task automatic build_probe_beats();
+    for (int i = 0; i < 12; i++) begin
+      logic [551:0] line;
+      line = '0;
+      for (int e = 0; e < ELEMENTS; e++) line[16 * e +: 16] = 16'h3F80;
+      line[540:525] = i < 4 ? 16'h0010 : (i < 8 ? 16'h0011 : 16'h0123);
+      line[543:542] = 2'(i % 4);
+      line[544]     = i == 11;
+      stim_mem[i]   = line;
+    end
+  endtask
+
+  function automatic logic [31:0] crc32_capture(input int words);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int w = 0; w < words; w++) begin
+      for (int k = 0; k < 64; k++) begin
+        crc ^= 32'(capture_data[w][8 * k +: 8]);
+        for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // One row of 1.0 in an INT8 key tile gives scales of 0x3C01 and code 127 in row 0 of every channel
+  function automatic logic [511:0] probe_word(input int word);
+    logic [511:0] expected;
+    expected = '0;
+    if (word == 0) begin
+      expected[15:0]    = 16'h0123;
+      expected[20:16]   = 5'd1;
+      expected[151:144] = 8'd38;
+    end else if (word <= 4) begin
+      for (int e = 0; e < 32; e++) expected[16 * e +: 16] = 16'h3C01;
+    end else if (word <= 36) begin
+      for (int k = 0; k < 64; k += 16) expected[8 * k +: 8] = 8'h7F;
+    end else begin
+      expected[31:0] = crc32_capture(37);
+    end
+    return expected;
+  endfunction
+
+  task automatic check_probe_page();
+    if (capture_count != 38) begin
+      fail($sformatf("probe tile gave %0d words, expected 38", capture_count));
+      return;
+    end
+    for (int w = 0; w < 38; w++) begin
+      if (capture_lane[w] != 2'd0 || capture_sop[w] != (w == 0) || capture_eop[w] != (w == 37)) begin
+        fail($sformatf("probe page word %0d: lane %0d sop %b eop %b", w, capture_lane[w], capture_sop[w],
+                       capture_eop[w]));
+      end
+      if (capture_data[w] !== probe_word(w)) begin
+        page_header[0] = probe_word(0);
+        fail($sformatf("probe page word %0d: %s", w, w == 0 ? header_diff(capture_data[w], probe_word(0))
+                                                          : data_diff(0, w, capture_data[w], probe_word(w))));
+      end
+    end
+  endtask
+
+  // A one-cycle reset while beats for lane 0 are in flight
+  task automatic reset_during_burst(input int offset);
+    int start;
+    send_beats(0, 8);
+    wait_beats(1);
+    wait_cycles(offset);
+    start            = cycle;
+    rst_n            = 1'b0;
+    drive_stop_cycle = start + 3;
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // A request is first taken in cycle k + L + 3
+    wait_until(start + 4);
+    drive_run = 1'b0;
+    note($sformatf("one-cycle reset with %0d beats for lane 0 accepted before it reached the logic", drive_next));
+    reg_expect(ADDR_BEAT_COUNT, '0, "BEAT_COUNT after reset");
+  endtask
+
+  task automatic test_reset();
+    int          start;
+    logic [31:0] value;
+    bit          acked;
+    int          pages_before;
+
+    // Mid-traffic reset of five cycles while a page is open
+    gap_percent = 10;
+    gap_max     = 6;
+    chunk_max   = 4;
+    run_start("reset_a");
+    wait_beats(beat_count / 2);
+    while (!(pages_total > 0 && page_in_progress())) @(negedge clk);
+    pages_before     = pages_total;
+    start            = cycle;
+    rst_n            = 1'b0;
+    drive_stop_cycle = start + 3;
+    wait_until(start + 2);
+    reg_access(1'b0, ADDR_ID, '0, value, acked);
+    if (acked) fail("request two cycles before the reset reached the logic was acknowledged");
+    rst_n = 1'b1;
+    reg_access(1'b0, ADDR_HEAD_MAP0, '0, value, acked);
+    if (acked) fail("request during reset was acknowledged");
+    reg_access(1'b0, ADDR_CODE_WIDTH0, '0, value, acked);
+    if (!acked) fail("request in the first cycle after reset got no acknowledge");
+    drive_run = 1'b0;
+    note($sformatf("reset after %0d pages, %0d open pages dropped", pages_before, pages_dropped));
+    if (pages_before == 0) fail("no page completed before the mid-traffic reset");
+    if (pages_dropped == 0) fail("the mid-traffic reset found no open page");
+    wait_cycles(8);
+    check_reset_values(receiver_depth);
+
+    // One-cycle resets at several points of a burst to lane 0, each followed by a probe tile
+    gap_percent    = 0;
+    chunk_max      = 1;
+    capture_enable = 1'b1;
+    build_probe_beats();
+    for (int offset = 0; offset < 12; offset++) begin
+      capture_count = 0;
+      reset_during_burst(offset);
+      wait_cycles(8);
+      if (capture_count != 0) fail($sformatf("%0d words sent after a reset that left no tile", capture_count));
+      reg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS");
+      reg_expect(ADDR_ERROR_COUNT, '0, "ERROR_COUNT");
+      reg_expect(ADDR_CREDIT_COUNT, 32'(receiver_depth), "CREDIT_COUNT");
+      send_beats(8, 12);
+      start = cycle;
+      while (capture_count < 38 && cycle < start + 2000) @(negedge clk);
+      wait_cycles(32);
+      check_probe_page();
+      reg_expect(ADDR_BEAT_COUNT, 32'd4, "BEAT_COUNT");
+      reg_expect(ADDR_PAGE_COUNT, 32'd1, "PAGE_COUNT");
+      reg_expect(ADDR_ERROR_COUNT, '0, "ERROR_COUNT");
+      reg_expect(ADDR_STATUS, STATUS_IDLE, "STATUS");
+    end
+
+    // Last one-cycle reset, then reset_b from the start
+    capture_count = 0;
+    reset_during_burst(3);
+    capture_enable = 1'b0;
+    load_case("reset_b");
+    program_config();
+    send_beats(0, beat_count);
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("depth=%d", receiver_depth));
+    credit_state ^= 32'(seed) * 32'h2545_F491;
+    void'(credit_next());
+    if (receiver_depth < 1 || receiver_depth > MAX_CREDITS) begin
+      fail($sformatf("receiver depth %0d outside 1 to %0d", receiver_depth, MAX_CREDITS));
+      finish_run();
+    end
+    note($sformatf("test %s, seed %0d, receiver depth %0d, period %.3f ns", test_name, seed, receiver_depth,
+                   period_ns));
+
+    @(negedge clk);
+    case (test_name)
+      "workload":     test_workload();
+      "widths":       run_case("widths");
+      "short":        run_case("short");
+      "order":        run_case("order");
+      "burst":        test_burst();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "reset":        test_reset();
+      "random":       test_random();
+      "credits":      test_credits();
+      "trickle":      test_trickle();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
