@@ -252,13 +252,19 @@ module kvq_lane_drain
   assign out_second    = out_tag.index[0];
   assign out_last_step = code_valid[2] && code_step[2] == STEP_BITS'(STEPS - 1);
 
+  // Each step and half is decoded to constant positions. A variable part
+  // select here was read differently by the synthesis front end.
   always_ff @(posedge clk) begin
-    if (code_valid[2]) begin
+    for (int s = 0; s < STEPS; s++) begin
       for (int k = 0; k < DATAPATHS; k++) begin
-        if (out_tag.int4) begin
-          collect[64*out_second + 4*(int'(code_step[2])*DATAPATHS + k) +: 4] <= code[k][3:0];
-        end else begin
-          collect[8*(int'(code_step[2])*DATAPATHS + k) +: 8] <= code[k];
+        if (code_valid[2] && code_step[2] == STEP_BITS'(s)) begin
+          if (!out_tag.int4) begin
+            collect[8*(s*DATAPATHS + k) +: 8] <= code[k];
+          end else if (out_second) begin
+            collect[64 + 4*(s*DATAPATHS + k) +: 4] <= code[k][3:0];
+          end else begin
+            collect[4*(s*DATAPATHS + k) +: 4] <= code[k][3:0];
+          end
         end
       end
     end

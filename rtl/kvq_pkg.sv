@@ -4,7 +4,7 @@
 package kvq_pkg;
 
   // Sizes
-  localparam int QUANT_DATAPATHS = 8;
+  localparam int QUANT_DATAPATHS = 4;
   localparam int LANES           = 4;
   localparam int LANE_SLOTS      = 3;
   localparam int RESET_STAGES    = 3;

@@ -27,6 +27,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Memories of the other partitions, simulated in the top-level bench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -23,6 +23,15 @@ sdc  = ["flow/sdc/kvq_packer_shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Memories of the other partitions, simulated in the top-level bench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
