@@ -120,8 +120,8 @@ The findings are listed below, with R the full rate of 32 elements per cycle.
         to 35 ps clock-to-Q fail with more
         than 8 ps of skew.
    C1   A stalled lane stream holds a key  high     No maximum of a tile, in the       RTL assertion in the lane,
-        tile's scale beats while the next           register file or the value         bench run backpressure
-        tile's maxima are copied, and the           registers, is overwritten until
+        tile's scale beats while the next           register file or the value         bench run trickle (case
+        tile's maxima are copied, and the           registers, is overwritten until    handoff)
         scales are sent from overwritten            that tile's last scale beat has
         maxima.                                     been sent.
    C2   The K/V sideband has no beat       high     ``kv_beat[1:0]`` on the port and   bench run order

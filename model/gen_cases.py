@@ -172,6 +172,9 @@ def widths_rows(rng, pattern, count, value):
                     x = 0x7F80 | rng.getrandbits(1) << 15
             elif pattern == "ties":
                 x = bf16_of(2 * rng.randrange(-127, 127) + 1, -1)
+            elif pattern == "top":
+                fraction = 0 if rng.random() < 0.125 else rng.getrandbits(7)
+                x = (0xF8 + g % 7) << 7 | fraction | rng.getrandbits(1) << 15
             else:
                 x = bf16_of(gauss_int(rng), rng.randrange(-8, 0))
             rows[r][c] = x
@@ -192,7 +195,7 @@ def case_widths():
     int8_layers = [2, 70]
     int4_layers = [5, 40, 127]
     patterns = ["zero", "subnormal", "special", "equal", "tiny", "huge",
-                "ties", "gauss"]
+                "ties", "gauss", "top"]
 
     lanes = [[] for _ in range(LANES)]
     tile = 0
@@ -203,7 +206,8 @@ def case_widths():
                 head = lane + 4 * (tile // LANES)
                 layers = int4_layers if int4 else int8_layers
                 layer = layers[tile % len(layers)]
-                full = pattern in ("tiny", "huge", "ties") and not value
+                full = (pattern == "top"
+                        or (pattern in ("tiny", "huge", "ties") and not value))
                 rows = widths_rows(rng, pattern, 16 if full else 4, value)
                 first = 0x100 + 16 * (len(lanes[lane]) // 4)
                 lanes[lane] += tile_beats(head, layer, value,
@@ -338,6 +342,38 @@ def case_backpressure():
     return Config(), rotate(lanes), {"errors": 0, "token_counts": [counts] * 4}
 
 
+def case_handoff():
+    rng = random.Random(17)
+    config = Config(code_width=[0x00000010, 0, 0, 0])
+
+    def tile(head, layer, value, first, count):
+        rows = realistic_rows(rng, count, value)
+        return tile_beats(head, layer, value, span(first, count), rows,
+                          last=count < 16)
+
+    # Key tiles on the other lanes fill most of the page buffer
+    lanes = [[] for _ in range(LANES)]
+    for lane in (0, 2, 3):
+        lanes[lane] = tile(lane, 3, 0, 0x000, 16) + tile(lane, 3, 0, 0x010, 16)
+
+    # Lane 1 tiles repeat in fours, so that the one-token tiles 0 and 1 of
+    # each group reuse the slots of the long tiles 2 and 3 of the group before
+    counts = []
+    for group in range(4):
+        first = 0x100 * (group + 1)
+        layer = 4 if group % 2 else 3
+        third_value = 0 if group == 2 else 1
+        lanes[1] += (tile(1, layer, 0, first, 1)
+                     + tile(1, layer, 1, first + 0x10, 1)
+                     + tile(1, layer, third_value, first + 0x20, 16)
+                     + tile(1, layer, 1, first + 0x30, 16))
+        counts += [1, 1, 16, 16]
+
+    intent = {"errors": 0,
+              "token_counts": [[16, 16], counts, [16, 16], [16, 16]]}
+    return config, rotate(lanes), intent
+
+
 def random_lane(rng, heads, tiles):
     sequence = []
     for i in range(tiles):
@@ -437,6 +473,7 @@ CASES = [
     ("burst",        case_burst),
     ("backpressure", case_backpressure),
     ("random",       case_random),
+    ("handoff",      case_handoff),
     ("reset_a",      lambda: reset_segment(21)),
     ("reset_b",      lambda: reset_segment(22)),
 ]
@@ -529,6 +566,16 @@ def check(committed):
         fresh = tree(scratch)
         stored = tree(committed)
 
+        # Folders without a stim.hex hold other checks' data, not cases
+        foreign = set()
+        for name in stored:
+            folder = name.split(os.sep)[0]
+            if folder != name and not os.path.exists(
+                    os.path.join(committed, folder, "stim.hex")):
+                foreign.add(folder)
+        stored = {name: path for name, path in stored.items()
+                  if name.split(os.sep)[0] not in foreign}
+
         differences = []
         for name in sorted(set(fresh) | set(stored)):
             if name not in stored:
@@ -540,6 +587,8 @@ def check(committed):
                     if a.read() != b.read():
                         differences.append("differs: %s" % name)
 
+    for folder in sorted(foreign):
+        print("not a case folder, not compared: %s" % folder)
     for line in differences:
         print(line)
     if differences:

@@ -160,6 +160,7 @@ module kvq_tb;
   int           chunk_goal     = 1;
   int           stall_left     = 0;
   bit           active_prev    = 1'b0;
+  bit           early_returns  = 1'b0;
 
   // Scoreboard
   int           expect_index [LANE_COUNT] = '{default: 0};
@@ -891,6 +892,12 @@ module kvq_tb;
     if (give > 0) cr_count = 8'(give);
     else if (idle_junk) cr_count = 8'(junk_next());
     else cr_count = '0;
+
+    // A faulty receiver returns credits while eg_active is low, which the block must ignore
+    if (early_returns && eg_active !== 1'b1) begin
+      cr_valid = 1'b1;
+      cr_count = 8'(junk_next()) | 8'h80;
+    end
   end
 
   // ===========================================================================
@@ -1074,14 +1081,16 @@ module kvq_tb;
     end
     rate       = element_rate(window_first, pause_beat);
     rate_after = element_rate(after_first, after_last);
-    floor      = 3.98 * DATAPATHS;
+
+    // Both windows hold whole periods of the case, so the claim of R is checked to one cycle in 1000
+    floor      = 0.999 * 4 * DATAPATHS;
     $display("FIGURE elements_per_cycle %.3f", rate);
     $display("FIGURE elements_per_cycle_after_pause %.3f", rate_after);
     $display("FIGURE datapaths %0d", DATAPATHS);
     note($sformatf("rate windows: beats %0d to %0d, and %0d to %0d after the pause", window_first,
                    pause_beat, after_first, after_last));
-    if (rate < floor) fail($sformatf("elements per cycle %.3f below %.2f", rate, floor));
-    if (rate_after < floor) fail($sformatf("elements per cycle after the pause %.3f below %.2f", rate_after, floor));
+    if (rate < floor) fail($sformatf("elements per cycle %.3f below %.3f", rate, floor));
+    if (rate_after < floor) fail($sformatf("elements per cycle after the pause %.3f below %.3f", rate_after, floor));
   endtask
 
   task automatic test_burst();
@@ -1149,9 +1158,35 @@ module kvq_tb;
     check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
   endtask
 
+  // Reset with the block idle, then the first cycle with eg_active high
+  task automatic restart_block();
+    rst_n = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    while (eg_active !== 1'b1) @(negedge clk);
+  endtask
+
   task automatic test_trickle();
+    int start;
+
     receiver_depth = 1;
     run_case("order");
+
+    // Lane 1 stream held between a descriptor and its scale beats while the next tiles close
+    restart_block();
+    credit_hold = 1'b1;
+    load_case("handoff");
+    program_config();
+    send_beats(0, beat_count);
+    start = cycle;
+    while (kv_blocked_run < 200 && cycle < start + 6000) @(negedge clk);
+    if (kv_blocked_run < 200) fail("credit stall did not fill the page buffer");
+    note($sformatf("page buffer full after %0d beats, credits trickle from cycle %0d", drive_next, cycle));
+    gap_percent = 100;
+    gap_max     = 40;
+    credit_hold = 1'b0;
+    wait_for_case();
+    check_end_state(32'(beat_count), counts_mem[5], counts_mem[6]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1176,7 +1211,8 @@ module kvq_tb;
     logic [31:0]  page_written;
 
     load_case("widths");
-    credit_hold = 1'b1;
+    credit_hold   = 1'b1;
+    early_returns = 1'b1;
     start_block();
 
     // Reset values, before any credit is returned
@@ -1456,7 +1492,8 @@ module kvq_tb;
     bit          acked;
     int          pages_before;
 
-    // Mid-traffic reset of five cycles while a page is open
+    // Mid-traffic reset of five cycles while a page is open, with credits returned while eg_active is low
+    early_returns = 1'b1;
     gap_percent = 10;
     gap_max     = 6;
     chunk_max   = 4;
