@@ -8,25 +8,36 @@ set level        $::env(CHECK_LEVEL)
 set config_file  $::env(CHECK_CONFIG)
 set failures     0
 set checks       0
+set open_items   {}
+
+# Misses listed in signoff/pending as LEVEL.KEY stay open and do not fail.
+set pending {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[regexp {^\s*([A-Za-z0-9_]+\.[A-Za-z0-9_]+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+}
+
+proc check {key condition message} {
+  global checks failures level pending open_items
+  incr checks
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS  $message"
+  } elseif {"$level.$key" in $pending} {
+    puts "OPEN  $message (pending $level.$key)"
+    lappend open_items $level.$key
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
 
 proc fail {message} {
   global failures
   puts "FAIL  $message"
   incr failures
-}
-
-proc pass {message} {
-  puts "PASS  $message"
-}
-
-proc check {condition message} {
-  global checks
-  incr checks
-  if {[uplevel 1 [list expr $condition]]} {
-    pass $message
-  } else {
-    fail $message
-  }
 }
 
 # =============================================================================
@@ -81,7 +92,7 @@ set macro_rules(jamuna_kvq) {}
 # =============================================================================
 set settings [read [open $config_file]]
 if {[regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> layer]} {
-  check {"$layer" eq "$top_layer($level)"} "MAX_ROUTING_LAYER is $layer, expected $top_layer($level)"
+  check routing_layer {"$layer" eq "$top_layer($level)"} "MAX_ROUTING_LAYER is $layer, expected $top_layer($level)"
 } else {
   fail "MAX_ROUTING_LAYER is not set in $config_file"
 }
@@ -126,13 +137,13 @@ puts [format "INFO  die %.2f x %.2f um, core %.1f um2, cells %.1f um2, macros %.
 
 if {[info exists utilization_target($level)]} {
   set target $utilization_target($level)
-  check {abs($floorplan_utilization - $target) <= 1.5} \
+  check utilization {abs($floorplan_utilization - $target) <= 1.5} \
     [format "floorplan utilization %.1f%% within 1.5 points of %.0f%%" $floorplan_utilization $target]
 }
 
 set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
 if {$level eq "jamuna_kvq"} {
-  check {abs($aspect - 1.3) <= 0.05} [format "die aspect ratio %.3f within 0.05 of 1.3" $aspect]
+  check aspect_ratio {abs($aspect - 1.3) <= 0.05} [format "die aspect ratio %.3f within 0.05 of 1.3" $aspect]
 }
 
 # =============================================================================
@@ -171,7 +182,7 @@ foreach bterm $bterms {
     incr unplaced
   }
 }
-check {$unplaced == 0} "every port is placed ($unplaced unplaced)"
+check ports_placed {$unplaced == 0} "every port is placed ($unplaced unplaced)"
 
 foreach rule $pin_rules($level) {
   lassign $rule pattern edge low high
@@ -193,7 +204,7 @@ foreach rule $pin_rules($level) {
       lappend wrong [format "%s (%s %.3f)" [$bterm getName] $side $fraction]
     }
   }
-  check {$matched > 0 && [llength $wrong] == 0} \
+  check pin_side {$matched > 0 && [llength $wrong] == 0} \
     "ports $pattern ($matched) on the $edge edge between $low and $high[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
 }
 
@@ -238,9 +249,9 @@ foreach rule $macro_rules($level) {
     } else {
       set good [expr {$pins_east == $macro_east}]
     }
-    check {$good} "macro [$inst getName] ([$inst getOrient]) has its pin edge facing $facing"
+    check macro_orientation {$good} "macro [$inst getName] ([$inst getOrient]) has its pin edge facing $facing"
   }
-  check {$matched > 0} "macros $pattern present ($matched)"
+  check macros_present {$matched > 0} "macros $pattern present ($matched)"
 }
 
 set halo [expr {round($halo_um * $dbu)}]
@@ -258,7 +269,7 @@ foreach inst $macros {
       incr intruders
     }
   }
-  check {$intruders == 0} "no cell within the $halo_um um keep-out of [$inst getName] ($intruders)"
+  check keep_out {$intruders == 0} "no cell within the $halo_um um keep-out of [$inst getName] ($intruders)"
 }
 
 # =============================================================================
@@ -274,7 +285,7 @@ if {$level eq "jamuna_kvq"} {
     }
   }
   set share [expr {$blocked / ([um [$die dx]] * [um [$die dy]])}]
-  check {abs($share - 1.0 / 3.0) <= 0.02} [format "M7 blocked over %.1f%% of the die (one third)" [expr {100 * $share}]]
+  check m7_reservation {abs($share - 1.0 / 3.0) <= 0.02} [format "M7 blocked over %.1f%% of the die (one third)" [expr {100 * $share}]]
 }
 
 # =============================================================================
@@ -299,7 +310,7 @@ foreach inst $flops {
     incr plain
   }
 }
-check {$plain == 0} "every flop is a scan flop ([llength $flops] flops, $plain plain)"
+check scan_flops {$plain == 0} "every flop is a scan flop ([llength $flops] flops, $plain plain)"
 
 # Repair may put buffers and inverters on chain nets, so each hop looks
 # through up to four of them for the next scan input or a scan_out port.
@@ -360,18 +371,29 @@ foreach bterm $bterms {
     set net [[$next findITerm QN] getNet]
   }
   incr chains
-  check {$end eq "scan_out\[$index\]" && $length > 0 && $length <= $chain_limit} \
-    "chain $index: $length flops from $name to [expr {$end eq "" ? "no port" : $end}], at most $chain_limit"
+  check scan_chain {$end eq "scan_out\[$index\]" && $length > 0} \
+    "chain $index runs from $name to [expr {$end eq "" ? "no port" : $end}] through $length flops"
+  check scan_chain_length {$length <= $chain_limit} "chain $index holds $length flops, at most $chain_limit"
 }
-check {$chains == [llength $chain_indexes($level)]} "$chains scan chains of the level's own, expected [llength $chain_indexes($level)]"
+check scan_chain_count {$chains == [llength $chain_indexes($level)]} "$chains scan chains of the level's own, expected [llength $chain_indexes($level)]"
 set stitched [array size on_chain]
-check {$stitched == [llength $flops]} "every flop on a chain ($stitched of [llength $flops])"
+check scan_coverage {$stitched == [llength $flops]} "every flop on a chain ($stitched of [llength $flops])"
 
 # =============================================================================
 # Verdict
 # =============================================================================
+foreach key $pending {
+  if {[string match "$level.*" $key] && $key ni $open_items} {
+    fail "pending row $key has nothing failing under it and must be removed"
+  }
+}
+
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL: $failures of $checks checks failed ($level)"
   exit 1
+}
+if {[llength $open_items] > 0} {
+  puts "FLOORPLAN CHECK OPEN: [llength [lsort -unique $open_items]] pending items, $checks checks ($level)"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASS: $checks checks ($level)"

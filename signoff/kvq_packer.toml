@@ -18,6 +18,24 @@ sdc  = ["flow/sdc/kvq_packer_func.sdc"]
 name = "shift"
 sdc  = ["flow/sdc/kvq_packer_shift.sdc"]
 
+# Port budgets: 75% of the period inside the partition and the rest on the
+# top's wires and in the other partition (plan, section 9)
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"

@@ -1,0 +1,131 @@
+# -----------------------------------------------------------------------------
+# Makefile  Jamuna-KVQ flow targets
+# -----------------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      := $(CURDIR)/build
+
+# Two levels side by side (make -j2) take NUM_CORES=4 each.
+NUM_CORES  ?= 8
+PARTITIONS := kvq_lane kvq_packer
+LEVELS     := $(PARTITIONS) jamuna_kvq
+
+# The package comes first. The top file comes last, because read_slang here
+# reports the top's submodules as unknown when their files follow it.
+RTL_FILES  ?= $(CURDIR)/rtl/kvq_pkg.sv \
+              $(filter-out %/kvq_pkg.sv %/jamuna_kvq.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv))) \
+              $(CURDIR)/rtl/jamuna_kvq.sv
+
+.PHONY: place ci-flow FORCE
+.SECONDARY:
+
+# =============================================================================
+# ORFS
+# =============================================================================
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RTL_FILES='$(RTL_FILES)' \
+       BUILD_DIR=$(BUILD)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# A stage reruns when the checksum of its inputs changes. The checksum file is
+# rewritten only then, so its date changes only when the content does.
+define checksum
+	@mkdir -p $(@D)
+	@{ cat $(1); echo '$(DONT_USE)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+# Every level reads the whole RTL, so the floorplan hashes the netlist rather
+# than the RTL. An edit elsewhere then costs a synthesis run and no more.
+SYNTH_INPUTS     = $(RTL_FILES) flow/common.mk flow/$*/config.mk flow/sdc/$*.sdc \
+                   $(wildcard flow/$*/synth_*.tcl)
+FLOORPLAN_INPUTS = $(call results,$*)/1_2_yosys.v flow/common.mk flow/$*/config.mk flow/sdc/$*.sdc \
+                   flow/scripts/outline.tcl flow/scripts/scan_swap.tcl \
+                   flow/scripts/macro_util.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl
+PLACE_INPUTS     = $(BUILD)/$*/floorplan.sum flow/scripts/scan_stitch.tcl \
+                   flow/scripts/scan_release.tcl flow/scripts/repair_setup.tcl \
+                   flow/scripts/supplies.tcl flow/$*/pins.tcl
+
+# The lane shape depends on the packer's synthesized area, and the packer
+# takes its height from the lane outline.
+$(BUILD)/kvq_lane/floorplan.sum: $(BUILD)/kvq_packer/synth.done
+floorplan_extra_kvq_lane = $(call results,kvq_packer)/1_2_yosys.v
+$(BUILD)/kvq_packer/floorplan.sum: $(BUILD)/kvq_lane/floorplan.done
+floorplan_extra_kvq_packer = $(BUILD)/kvq_lane/reports/asap7/kvq_lane/base/outline.tcl
+
+# The top places the partitions by their abstracts.
+ABSTRACTS        = $(foreach level,$(PARTITIONS),$(call results,$(level))/$(level).lef \
+                     $(call results,$(level))/$(level)_slow.lib $(call results,$(level))/$(level)_fast.lib)
+$(BUILD)/jamuna_kvq/floorplan.sum: $(addprefix $(BUILD)/,$(addsuffix /abstract.done,$(PARTITIONS)))
+floorplan_extra_jamuna_kvq = $(ABSTRACTS)
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(BUILD)/%/synth.sum: FORCE
+	$(call checksum,$(SYNTH_INPUTS))
+
+# The partitions' synthesized databases are made here, since the lane
+# outline reads the packer's. The top's needs the partition abstracts.
+$(BUILD)/%/synth.done: $(BUILD)/%/synth.sum
+	$(call orfs,$*) do-yosys-canonicalize do-yosys $(if $(filter $*,$(PARTITIONS)),do-1_synth)
+	touch $@
+
+$(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.done FORCE
+	$(call checksum,$(FLOORPLAN_INPUTS) $(floorplan_extra_$*))
+
+$(BUILD)/%/floorplan.done: $(BUILD)/%/floorplan.sum
+	$(call orfs,$*) do-1_synth do-floorplan
+	touch $@
+
+$(BUILD)/%/place.sum: $(BUILD)/%/floorplan.done FORCE
+	$(call checksum,$(PLACE_INPUTS))
+
+$(BUILD)/%/place.done: $(BUILD)/%/place.sum
+	$(call orfs,$*) do-place
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_6_check CHECK_STAGE=3_place
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_summary
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(call results,$*) LAYOUT_IMAGE=$(CURDIR)/runs/$*_placed.png \
+	  openroad -gui -no_init -threads $(NUM_CORES) flow/scripts/layout_image.tcl > $(BUILD)/$*/layout_image.log 2>&1
+	klayout -b -r flow/scripts/shrink_image.py -rd image=$(CURDIR)/runs/$*_placed.png
+	touch $@
+
+# Timing views are written one corner a session. With both corners loaded,
+# the fast view would get the slow clock-to-output.
+$(BUILD)/%/abstract.done: $(BUILD)/%/place.done
+	$(call orfs,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call orfs,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	touch $@
+
+synth-%: $(BUILD)/%/synth.done ;
+floorplan-%: $(BUILD)/%/floorplan.done ;
+place-%: $(BUILD)/%/place.done ;
+
+place: $(addprefix place-,$(LEVELS))
+
+# =============================================================================
+# CI
+# =============================================================================
+# The lane through global placement, then a check of the placed database for
+# unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies.
+ci-flow: $(BUILD)/kvq_lane/floorplan.done
+	$(call orfs,kvq_lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,kvq_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=3_3_check CHECK_STAGE=3_3_place_gp
+
+FORCE:
+
+# =============================================================================
+# Other targets
+# =============================================================================
+-include $(sort $(wildcard mk/*.mk))

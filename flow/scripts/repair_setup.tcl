@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# repair_setup.tcl  Setup repair after placement sizing
+# -----------------------------------------------------------------------------
+
+# Hold waits for the clock tree. Detailed placement follows in the next step.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose

@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# verify.mk  Model, bench, sign-off and check targets
+# -----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 4
+OPENROAD     ?= openroad
+
+.PHONY: ci ci-bench ci-layout model-check bench-% early-% check-floorplan check-floorplan-fault
+
+# =============================================================================
+# Reference model and generated files
+# =============================================================================
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	python3 scripts/design_json.py --check
+
+# =============================================================================
+# Sign-off groups run in CI
+# =============================================================================
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$*.bench
+
+early-kvq_lane: $(BUILD)/kvq_lane/place.done
+	signoff run signoff/kvq_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/kvq_lane.early \
+	  --early $(call results,kvq_lane)/3_place.odb
+
+early-kvq_packer: $(BUILD)/kvq_packer/synth.done
+	signoff run signoff/kvq_packer.toml -j $(SIGNOFF_JOBS) --out build/signoff/kvq_packer.early \
+	  --early $(call results,kvq_packer)/1_2_yosys.v
+
+early-jamuna_kvq: $(BUILD)/jamuna_kvq/synth.done
+	signoff run signoff/jamuna_kvq.toml -j $(SIGNOFF_JOBS) --out build/signoff/jamuna_kvq.early \
+	  --early $(call results,jamuna_kvq)/1_2_yosys.v
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+check_floorplan = CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk \
+  CHECK_FLOORPLAN_ODB=$(call results,$(1))/2_1_floorplan.odb CHECK_PLACED_ODB=$(2) \
+  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/kvq_lane/place.done
+	$(call check_floorplan,kvq_lane,$(call results,kvq_lane)/3_place.odb)
+
+# The check must reject a lane with a turned bank, a moved pin and a cut chain.
+check-floorplan-fault: $(BUILD)/kvq_lane/place.done
+	BAD_INPUT_ODB=$(call results,kvq_lane)/3_place.odb BAD_OUTPUT_ODB=$(BUILD)/kvq_lane/bad_lane.odb \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan/bad_lane.tcl
+	if $(call check_floorplan,kvq_lane,$(BUILD)/kvq_lane/bad_lane.odb) > $(BUILD)/kvq_lane/bad_lane.log 2>&1; then \
+	  echo "check_floorplan.tcl passed a bad lane"; exit 1; fi
+	grep -q "FAIL  macro .* facing inward" $(BUILD)/kvq_lane/bad_lane.log
+	grep -q "FAIL  ports out_" $(BUILD)/kvq_lane/bad_lane.log
+	grep -q "FAIL  every flop on a chain" $(BUILD)/kvq_lane/bad_lane.log
+	@echo "check_floorplan.tcl rejected the bad lane"
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+# The benches and their mutants run beside the lane's placement, which goes
+# through detailed placement so that keep-outs are judged on a legal layout.
+ci-bench: bench-kvq_lane bench-kvq_packer bench-jamuna_kvq
+
+ci-layout: $(BUILD)/kvq_lane/place.done
+	$(MAKE) check-floorplan check-floorplan-fault early-kvq_lane
+
+ci: model-check
+	$(MAKE) -j2 ci-bench ci-layout
+	$(MAKE) early-kvq_packer early-jamuna_kvq
+	@echo "CI PASS"
