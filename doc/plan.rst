@@ -47,6 +47,12 @@ can be set from 4 to 8 after trial synthesis to bring the lane nearest
 cycle. Partition instances take no parameter override, so each lane reads its
 index from the tied input ``lane_id``.
 
+Trial synthesis gave 36,246 cells a lane at 8 datapaths and 33,992 at 4, so
+``QUANT_DATAPATHS`` is set to 4, the nearer to 22,000, and the block sustains
+16 elements per cycle. The lane remains well above its planned size, mostly
+in the statistics and output logic (run record "Quantizer datapaths from
+trial size").
+
 1.2 Data flow
 -------------
 

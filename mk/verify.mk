@@ -60,7 +60,10 @@ check-floorplan-fault: $(BUILD)/kvq_lane/place.done
 # =============================================================================
 # The benches and their mutants run beside the lane's placement, which goes
 # through detailed placement so that keep-outs are judged on a legal layout.
-ci-bench: bench-kvq_lane bench-kvq_packer bench-jamuna_kvq
+ci-bench:
+	$(MAKE) bench-kvq_lane
+	$(MAKE) bench-kvq_packer
+	$(MAKE) bench-jamuna_kvq
 
 ci-layout: $(BUILD)/kvq_lane/place.done
 	$(MAKE) check-floorplan check-floorplan-fault early-kvq_lane

@@ -1,0 +1,48 @@
+.. ============================================================================
+.. README.rst  Table of runs
+.. ============================================================================
+
+===============
+Jamuna-KVQ runs
+===============
+
+1 Layout runs
+=============
+
+Each layout run is listed below with the stage it reached and its figures at
+the slow corner. Hold is with ideal clocks, before any hold repair. A dash
+means the stage that gives the figure was not reached.
+
+================== ========== ===== ======== ======== ========== ======== === ===============
+Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Cell area (um2)
+================== ========== ===== ======== ======== ========== ======== === ===============
+scan_enable_budget kvq_lane   3_5   -148.0   -933,792 -          -        -   -
+placement_trial    kvq_lane   3_5   +2.0     0        -16.2 (FF) -        -   6,454.8
+placement_trial    kvq_packer 3_5   +0.8     0        -4.8 (FF)  -        -   4,291.8
+placement_trial    jamuna_kvq 3_5   -2.2     -2.2     -1.3 (FF)  -        -   2,201.4
+================== ========== ===== ======== ======== ========== ======== === ===============
+
+2 Verification runs
+===================
+
+The verification runs that decided something are listed below.
+
+================== =============================================== ===================================
+Run                Result                                          Record
+================== =============================================== ===================================
+bench, 8 paths     10 of 11 runs pass; workload 31.752 < 31.84     datapaths.rst
+bench, 4 paths     11 of 11 runs pass; workload 16.000             datapaths.rst
+lane mutants       no run: the Yosys reading lost codes            synthesis_read.rst
+lane mutants       28 of 30 and 19 of 20 caught                    synthesis_read.rst
+packer mutants     24 of 30 caught, then 26 of 30 with new tests   mutants below
+top mutants        30 of 30 and 19 of 20 caught                    mutants below
+================== =============================================== ===================================
+
+The packer's survivors led to three new kinds of stimulus in the bench: a
+receiver that returns credits while ``eg_active`` is low, elements with
+exponents 0xF8 to 0xFE, and the ``handoff`` case, in which a lane stalls
+between a descriptor and its scale beats while one-token tiles close. Four
+packer survivors and four lane and top survivors change nothing at the ports
+under legal stimulus (a conservative ready window, a half-cycle early load of
+a slot that is not read, extra tile-buffer writes to a word already read, and
+a datapath enable whose extra loads are never used). They stay as survivors.
