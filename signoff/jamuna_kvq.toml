@@ -6,9 +6,9 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/jamuna_kvq/results/1_2_yosys.v"
-odb   = "build/jamuna_kvq/results/6_final.odb"
-gds   = "build/jamuna_kvq/results/6_final.gds"
+synth = "build/jamuna_kvq/results/asap7/jamuna_kvq/base/1_2_yosys.v"
+odb   = "build/jamuna_kvq/results/asap7/jamuna_kvq/base/6_final.odb"
+gds   = "build/jamuna_kvq/results/asap7/jamuna_kvq/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -22,15 +22,15 @@ sdc  = ["flow/sdc/jamuna_kvq_shift.sdc"]
 # Hardened partitions
 [[macro]]
 name = "kvq_lane"
-lef  = "build/kvq_lane/views/kvq_lane.lef"
-gds  = "build/kvq_lane/results/6_final.gds"
-lib  = { slow = "build/kvq_lane/views/kvq_lane_slow.lib", fast = "build/kvq_lane/views/kvq_lane_fast.lib" }
+lef  = "build/kvq_lane/results/asap7/kvq_lane/base/kvq_lane.lef"
+gds  = "build/kvq_lane/results/asap7/kvq_lane/base/6_final.gds"
+lib  = { slow = "build/kvq_lane/results/asap7/kvq_lane/base/kvq_lane_slow.lib", fast = "build/kvq_lane/results/asap7/kvq_lane/base/kvq_lane_fast.lib" }
 
 [[macro]]
 name = "kvq_packer"
-lef  = "build/kvq_packer/views/kvq_packer.lef"
-gds  = "build/kvq_packer/results/6_final.gds"
-lib  = { slow = "build/kvq_packer/views/kvq_packer_slow.lib", fast = "build/kvq_packer/views/kvq_packer_fast.lib" }
+lef  = "build/kvq_packer/results/asap7/kvq_packer/base/kvq_packer.lef"
+gds  = "build/kvq_packer/results/asap7/kvq_packer/base/6_final.gds"
+lib  = { slow = "build/kvq_packer/results/asap7/kvq_packer/base/kvq_packer_slow.lib", fast = "build/kvq_packer/results/asap7/kvq_packer/base/kvq_packer_fast.lib" }
 
 # Memories inside the partitions
 [[macro]]

@@ -5,9 +5,9 @@ include = "signoff/kvq_lane.limits.toml"
 design  = "designs/kvq_lane.json"
 
 [files]
-synth = "build/kvq_lane/results/1_2_yosys.v"
-odb   = "build/kvq_lane/results/6_final.odb"
-gds   = "build/kvq_lane/results/6_final.gds"
+synth = "build/kvq_lane/results/asap7/kvq_lane/base/1_2_yosys.v"
+odb   = "build/kvq_lane/results/asap7/kvq_lane/base/6_final.odb"
+gds   = "build/kvq_lane/results/asap7/kvq_lane/base/6_final.gds"
 
 # Modes
 [[mode]]

@@ -5,9 +5,9 @@ include = "signoff/kvq_packer.limits.toml"
 design  = "designs/kvq_packer.json"
 
 [files]
-synth = "build/kvq_packer/results/1_2_yosys.v"
-odb   = "build/kvq_packer/results/6_final.odb"
-gds   = "build/kvq_packer/results/6_final.gds"
+synth = "build/kvq_packer/results/asap7/kvq_packer/base/1_2_yosys.v"
+odb   = "build/kvq_packer/results/asap7/kvq_packer/base/6_final.odb"
+gds   = "build/kvq_packer/results/asap7/kvq_packer/base/6_final.gds"
 
 # Modes
 [[mode]]
