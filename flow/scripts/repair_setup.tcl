@@ -4,4 +4,4 @@
 
 # Hold waits for the clock tree. Detailed placement follows in the next step.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose
