@@ -17,9 +17,9 @@ means the stage that gives the figure was not reached.
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Cell area (um2)
 ================== ========== ===== ======== ======== ========== ======== === ===============
 scan_enable_budget kvq_lane   3_5   -148.0   -933,792 -          -        -   -
-placement_trial    kvq_lane   3_5   +2.0     0        -16.2 (FF) -        -   6,454.8
-placement_trial    kvq_packer 3_5   +0.8     0        -4.8 (FF)  -        -   4,291.8
-placement_trial    jamuna_kvq 3_5   -2.2     -2.2     -1.3 (FF)  -        -   2,201.4
+placement_trial    kvq_lane   3_5   +23.3    0        -15.8 (FF) -        -   6,457.6
+placement_trial    kvq_packer 3_5   +9.8     0        -4.6 (FF)  -        -   4,291.0
+placement_trial    jamuna_kvq 3_5   +4.1     0        -0.9 (FF)  -        -   2,194.0
 ================== ========== ===== ======== ======== ========== ======== === ===============
 
 2 Verification runs

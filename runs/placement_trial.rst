@@ -13,6 +13,8 @@ The three levels were built from the RTL of commit 094d0a5
 (``QUANT_DATAPATHS`` = 4) through detailed placement with ``make -j2 place
 NUM_CORES=4``: the lane and the packer side by side on 4 threads each, their
 abstracts (one corner a session), then the top. The run took 27 minutes.
+A second run, after the setup repair call in the placement hook was written
+out in full, gave the same figures to the picosecond.
 Timing is from the flow SDC at the slow corner with scan flops, clock gates,
 5% derates, 30 ps setup uncertainty and ideal clocks.
 
