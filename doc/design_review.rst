@@ -16,7 +16,8 @@ interface. No requirement was eased. Findings O1 to O5 concern
 ordinary operation, L1 to L5 limits, errors and mode changes, B1 to B5
 budgets, and C1 to C3 three further cases in the lane and at the ports.
 
-The findings are listed below, with R the full rate of 32 elements per cycle.
+The findings are listed below, with R the planned full rate of 32 elements
+per cycle (8 datapaths a lane).
 
 .. table:: Findings, fixes and coverage
 

@@ -24,7 +24,7 @@ The package ``kvq_pkg`` holds the sizes below. ``QUANT_DATAPATHS`` is 4 or
    ================== ======= ==========================================
    Name               Value   Meaning
    ================== ======= ==========================================
-   QUANT_DATAPATHS    8       quantizer datapaths per lane (4 or 8)
+   QUANT_DATAPATHS    4       quantizer datapaths per lane (4 or 8)
    LANES              4       lane partitions
    LANE_SLOTS         3       input-buffer slots per lane
    RESET_STAGES       3       register stages from ``rst_n`` to every flop
@@ -497,15 +497,16 @@ cycles of credits.
 ========
 
 The rates below are claimed with credits returned at least as fast as words
-are sent. R is the full rate, 4 x ``QUANT_DATAPATHS`` elements per cycle (32
-at the planned 8), which is one beat per cycle.
+are sent. R is the full rate, 4 x ``QUANT_DATAPATHS`` elements per cycle:
+16 at 4 datapaths (one beat every two cycles) and 32 at 8 (one beat every
+cycle).
 
 .. table:: Rates by arrival order
 
    ============================================= ==============================
    Arrival order                                 Sustained rate
    ============================================= ==============================
-   Beats rotate over the lanes, so that no lane  R (one beat every cycle)
+   Beats rotate over the lanes, so that no lane  R
    gets more than one beat in any four accepted
    beats
    A head's whole row as four consecutive beats, at least 0.4 R
@@ -516,5 +517,5 @@ at the planned 8), which is one beat per cycle.
 After a pause in credit return of up to 64 cycles, the packer drains its held
 words within 256 cycles of returned credits, and the rate returns to R.
 
-A lane sends one tile's page data every 256 cycles at R (``QUANT_DATAPATHS``
-= 8).
+A lane sends one tile's page data every 2048 / ``QUANT_DATAPATHS`` cycles at
+R (512 cycles at 4 datapaths).
