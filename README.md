@@ -67,7 +67,7 @@ read_slang, Verilator, KLayout and Python 3. Only SIGNOFF PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, bench and mutants at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
+| `make ci` | the test command (23 minutes from a clean clone on this 15-core machine): model checks, bench and mutants at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
 | `make place` | synthesis to detailed placement of all three levels, under build/ |
 | `make place-kvq_lane` | one level |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
