@@ -211,3 +211,35 @@ than M4's spacing allows. The gap between the banks of a column is the
 cause, and is not yet changed. The flow's final report on the routed lane
 gives setup at -47.2 ps (TNS -1,608.7 ps) at the slow corner, the same as at
 global route (-46.5 ps).
+
+9 Lane bank spacing
+===================
+
+The two markers of section 8 come from the floorplan. The stacked banks of
+each column abut at y = 42.576 um, and the upper bank's lowest read pin
+(``rd_out[0]``, an M4 rectangle 0.048 to 0.072 um above the macro's lower
+edge) lies 48 nm from the lower bank's M4 obstruction, which covers the
+whole macro. The technology LEF sets ``USEMINSPACING OBS OFF``, so the
+obstruction counts as wide metal, and its spacing table then asks for
+72 nm. No route into the pin can meet that, so the router kept the marker.
+
+Two banks were placed alone in a small layout at several gaps and routed
+with the flow's router. At abutment it found the same marker, and at a gap
+of 0.048 um it found none, in either orientation. A gap of 0.024 um was
+snapped back to abutment. Mirroring does not help, since both macro edges
+carry an M4 shape 48 nm inside.
+
+.. table:: Bank stack gap and router markers
+
+   ========= =========== =======
+   Gap (um)  Orientation Markers
+   ========= =========== =======
+   0         MY or R0    1
+   0.024     MY          1
+   0.048     MY or R0    0
+   ========= =========== =======
+
+The upper banks are now placed one M4 pitch (0.048 um) above the lower
+ones (flow/kvq_lane/floorplan.tcl). The bank height is a whole number of
+pitches, so both banks of a column stay on track. The lane outline and the
+channels do not change. The lane has not been routed with this floorplan.

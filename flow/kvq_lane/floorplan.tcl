@@ -15,10 +15,16 @@ lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
 set banks [macros_of fakeram_256x64]
 lassign [macro_size fakeram_256x64] bank_width bank_height
 
+# The upper bank is placed one M4 pitch above the lower one. Abutted, its
+# rd_out[0] lies 48 nm from the lower bank's M4 obstruction, which the
+# wide-metal rule keeps 72 nm away. A whole pitch keeps the pins on track.
+set bank_gap 0.048
+set upper_y [expr {$core_y0 + $bank_height + $bank_gap}]
+
 place_macro_at [lindex $banks 0] $core_x0 $core_y0 MY
-place_macro_at [lindex $banks 1] $core_x0 [expr {$core_y0 + $bank_height}] MY
+place_macro_at [lindex $banks 1] $core_x0 $upper_y MY
 place_macro_at [lindex $banks 2] [expr {$core_x1 - $bank_width}] $core_y0 R0
-place_macro_at [lindex $banks 3] [expr {$core_x1 - $bank_width}] [expr {$core_y0 + $bank_height}] R0
+place_macro_at [lindex $banks 3] [expr {$core_x1 - $bank_width}] $upper_y R0
 
 # =============================================================================
 # Channel statistics banks
