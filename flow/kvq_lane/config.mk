@@ -8,6 +8,15 @@ MACROS                   = fakeram_256x64 fakeregfile_64x64
 include $(dir $(DESIGN_CONFIG))../common.mk
 
 # =============================================================================
+# Synthesis
+# =============================================================================
+# Registers keep their RTL names, so the RTL comparison can pair them. Without
+# -nordff the address registers of the BF16 quotient tables are moved behind
+# the table ROMs as unnamed flip-flops.
+export SYNTH_ARGS             = -noabc -nordff
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/kvq_lane/synth_arrays.tcl
+
+# =============================================================================
 # Floorplan
 # =============================================================================
 export UTILIZATION_TARGET = $(LANE_UTILIZATION)
