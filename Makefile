@@ -56,7 +56,8 @@ PLACE_INPUTS     = $(BUILD)/$*/floorplan.sum flow/scripts/scan_stitch.tcl \
 CTS_INPUTS       = $(BUILD)/$*/place.sum flow/clock.mk flow/scripts/clock_util.tcl flow/scripts/cts_pre.tcl \
                    flow/scripts/cts_post.tcl $(wildcard flow/$*/clock*)
 ROUTE_INPUTS     = $(BUILD)/$*/cts.sum flow/route.mk $(wildcard flow/scripts/route_*.tcl flow/$*/route_*.tcl)
-FINAL_INPUTS     = $(BUILD)/$*/route.sum flow/route.mk $(wildcard flow/scripts/final_*.tcl)
+ECO_INPUTS       = $(BUILD)/$*/route.sum flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
+FINAL_INPUTS     = $(BUILD)/$*/eco.sum flow/route.mk $(wildcard flow/scripts/final_*.tcl)
 
 # The lane shape depends on the packer's synthesized area, and the packer
 # takes its height from the lane outline.
@@ -117,7 +118,17 @@ $(BUILD)/%/route.done: $(BUILD)/%/route.sum
 	$(call orfs,$*) do-route
 	touch $@
 
-$(BUILD)/%/final.sum: $(BUILD)/%/route.done FORCE
+# Repairs on the routed database with extracted parasitics. Only the nets
+# whose pins changed lose their wires, and the router keeps the rest.
+$(BUILD)/%/eco.sum: $(BUILD)/%/route.done FORCE
+	$(call checksum,$(ECO_INPUTS))
+
+$(BUILD)/%/eco.done: $(BUILD)/%/eco.sum
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	touch $@
+
+$(BUILD)/%/final.sum: $(BUILD)/%/eco.done FORCE
 	$(call checksum,$(FINAL_INPUTS))
 
 $(BUILD)/%/final.done: $(BUILD)/%/final.sum
@@ -140,6 +151,7 @@ floorplan-%: $(BUILD)/%/floorplan.done ;
 place-%: $(BUILD)/%/place.done ;
 cts-%: $(BUILD)/%/cts.done ;
 route-%: $(BUILD)/%/route.done ;
+eco-%: $(BUILD)/%/eco.done ;
 final-%: $(BUILD)/%/final.done ;
 views-%: $(BUILD)/%/views.done ;
 

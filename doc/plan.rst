@@ -544,9 +544,10 @@ the runs.
 
 The outline and both partition shapes were fixed at RTL freeze, at the RTL
 of commit ``094d0a5``, from the synthesized areas (every flop counted at the
-size of its scan twin) and the utilization targets. They are derived by
+size of its scan twin) and the utilization targets. They were derived by
 flow/scripts/outline.tcl and flow/jamuna_kvq/outline.tcl, on a grid of
-0.432 um by 2.16 um, and no later change moves them. The frozen regions are
+0.432 um by 2.16 um. The partition sizes are now set in flow/common.mk, so
+that a later change of the synthesized area moves only the utilization. The frozen regions are
 listed below.
 
 .. table:: Frozen outline

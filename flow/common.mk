@@ -53,6 +53,10 @@ export DIE_ASPECT          = 1.3
 export LANE_UTILIZATION    = 0.55
 export PACKER_UTILIZATION  = 0.52
 
+# Partition outlines at RTL freeze, width and height in um
+export KVQ_LANE_DIE_SIZE   = 139.536 129.600
+export KVQ_PACKER_DIE_SIZE = 65.664 293.760
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/floorplan.tcl
@@ -72,7 +76,11 @@ export POST_RESIZE_TCL               = $(FLOW_DIR)/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/scripts/supplies.tcl
 export SCAN_CHAINS                   = 2
 export SETUP_SLACK_MARGIN            = 0
-export HOLD_SLACK_MARGIN             = 15
+
+# Most hold cells sit on scan hops, short QN-to-SI wires between registers of
+# one tap. A 15 ps margin on top of the 10 ps uncertainty cost about one cell
+# a hop and took the hold cells over 10% of the cell area.
+export HOLD_SLACK_MARGIN             = 5
 
 
 # =============================================================================
@@ -82,3 +90,4 @@ export HOLD_SLACK_MARGIN             = 15
 # that read them.
 include $(FLOW_DIR)/clock.mk
 include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/eco.mk

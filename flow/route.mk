@@ -14,8 +14,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layer_rc.tcl
 # =============================================================================
 # A few overflows that the detailed router clears do not stop the flow. The
 # overflow is read from the global route log and recorded with each run.
-# Repair at global route is left out to save its runtime. Timing is repaired
-# after the tree, and the remaining misses by ECO on the routed database.
+# Timing is repaired at global route, where the hold cells that the tree step
+# put on input ports cost up to 59 ps of setup, so that the ECO on the routed
+# database has little left to change.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/scripts/route_overflow.tcl

@@ -62,5 +62,37 @@ The port clocks are therefore not the lever for the 10% target. The scan
 hops are, through the margin that the repair applies to them. The top's tree
 met the same limit: on the routed views its hold repair stopped at the
 resizer's buffer limit (RSZ-0060, 4,158 cells) until the top's margin was
-cut to 5 ps (flow/jamuna_kvq/clock.mk). The partitions keep 15 ps, since
-their trees and routes are already built.
+cut to 5 ps (flow/jamuna_kvq/clock.mk).
+
+4 Margin of 5 ps in every level
+===============================
+
+The tree and global-route repairs of every level now take a 5 ps hold
+margin (flow/common.mk), and timing is repaired at global route as well
+(flow/route.mk). The packer was rebuilt with these settings in a separate
+build folder, on the committed RTL, and its global route gave the figures
+below. Its detailed route and ECO had not finished when this was written, and
+the lane has not been rebuilt.
+
+.. code-block:: text
+
+   [INFO RSZ-0059] Removed 29 buffers.
+   [INFO RSZ-0051] Resized 44 instances: 44 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 213 hold buffers.
+   INFO  kvq_packer 5_1_grt: 4379 hold buffers, 439.9 of 4985.0 um2 of cells
+   PASS  kvq_packer hold buffers 8.82% of cell area (at most 10%)
+
+.. table:: Packer at global route, 15 and 5 ps margins
+
+   ===================== ============= =============
+   Figure                15 ps         5 ps
+   ===================== ============= =============
+   Setup WNS, SS         -52.1 ps      +0.13 ps
+   Hold WNS              -30.9 ps      +5.06 ps
+   Hold cells            5,764         4,379
+   Hold-cell area share  11.47%        8.82%
+   ===================== ============= =============
+
+The 15 ps column gives the timing of the packer's global route in
+runs/routing.rst, section 3, with no repair at that stage, and the hold
+cells of its routed database.

@@ -22,12 +22,6 @@ export HTREE_TAP_WINDOW   = 10
 # than the lanes' registers, in ps.
 export LAUNCH_CLOCK_DELAY = 45
 
-# Hold repair margin at the top, in ps. Most hold cells sit on scan hops,
-# short QN-to-SI wires between registers of one tap, which the common 15 ps
-# margin on top of the 10 ps uncertainty turns into one cell a hop; at the
-# top that passed the resizer's buffer limit (RSZ-0060, 4,158 cells).
-export HOLD_SLACK_MARGIN  = 5
-
 # =============================================================================
 # Global route
 # =============================================================================

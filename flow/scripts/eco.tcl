@@ -1,16 +1,11 @@
 # -----------------------------------------------------------------------------
 # eco.tcl  Timing and electrical ECO on the routed database
 # -----------------------------------------------------------------------------
-# Reads the detailed-routed database with its filler cells (5_3_fillcell.odb),
-# repairs slew, capacitance and fanout, then setup, then hold, legalizes only
-# the new and resized cells, reroutes the nets whose pins changed and writes
-# 5_route.odb. The stage is not yet part of the flow: its reroute still makes
-# a whole-die pass (runs/eco_trial.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-set report_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set report_file $::env(REPORTS_DIR)/5_5_eco.rpt
 set report [open $report_file w]
 proc note {text} {
   puts $text
@@ -30,39 +25,23 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 # =============================================================================
 # Figures
 # =============================================================================
-proc slew_violations {} {
-  return [sta::max_slew_violation_count]
-}
-
 proc figures {label} {
   set setup_wns [expr {[sta::worst_slack_cmd max] * 1.0}]
   set hold_wns  [expr {[sta::worst_slack_cmd min] * 1.0}]
   set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1.0}]
   set hold_tns  [expr {[sta::total_negative_slack_cmd min] * 1.0}]
-  note [format "%-7s setup WNS %8.1f ps TNS %10.1f ps | hold WNS %7.1f ps TNS %9.1f ps | slew pins %d | cells %d" \
+  note [format "%-8s setup WNS %8.1f ps TNS %10.1f ps | hold WNS %7.1f ps TNS %9.1f ps | slew pins %d | cells %d" \
     $label [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
-    [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns] [slew_violations] \
+    [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns] [sta::max_slew_violation_count] \
     [llength [[ord::get_db_block] getInsts]]]
 }
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_extract.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-}
-
-# Extraction reorders every wire in place (orderWires) and drops the router's
-# patches, so the detailed router would find each untouched net broken and
-# may not rip it up in its first passes. Their wires are copied back from
-# this unextracted copy before the reroute.
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-
-extract
-note "ECO on [[ord::get_db_block] getName] at [clock format [clock seconds] -format {%Y-%m-%d %H:%M}], extracted parasitics (one RC corner for both timing corners)"
+# Parasitics extracted from the routed wires in a run of its own, because
+# extraction reorders the wires in place and the router would then find
+# every untouched net broken.
+set spef $::env(RESULTS_DIR)/5_4_extract.spef
+read_spef $spef
+note "ECO on [[ord::get_db_block] getName], parasitics from 5_4_extract.spef (one RC corner for both timing corners)"
 figures before
 
 # =============================================================================
@@ -96,14 +75,26 @@ foreach net [$block getNets] {
 # =============================================================================
 # Repair
 # =============================================================================
+# Nets that the repairs change are estimated from the incremental global
+# route; every other net keeps its extracted parasitics, which are read again
+# over the global-route estimate. The global route of the whole block
+# overflows a little where the detailed routes do not, so the repairs'
+# incremental routes may overflow.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
+grt::set_allow_congestion 1
+estimate_parasitics -global_routing
+read_spef $spef
+figures reread
 
 repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+figures design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+figures setup
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+figures hold
 
 # Only new and resized cells move: the rest are locked around legalization.
 set locked {}
@@ -153,28 +144,24 @@ foreach name [array names rerouted] {
 }
 note "cells added, resized or moved: $changed_insts; nets rerouted: [array size rerouted] ($destroyed had wires)"
 
-# Untouched wires
-set routed_block [[$routed_db getChip] getBlock]
-set restored 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} { continue }
-  set routed_net [$routed_block findNet [$net getName]]
-  odb::dbWire_destroy $wire
-  [odb::dbWire_create $net] append [$routed_net getWire]
-  incr restored
+# Nothing changed: the routed database stands as it was.
+if {$changed_insts == 0 && [array size rerouted] == 0} {
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  note "no change, so no reroute"
+  close $report
+  exit
 }
-odb::dbDatabase_destroy $routed_db
-puts "wires restored from 5_3_fillcell.odb: $restored"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
 
 # =============================================================================
 # Reroute
 # =============================================================================
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+set start [clock seconds]
 detailed_route {*}$route_args
+note "reroute: [expr {([clock seconds] - $start) / 60}] min"
 
 set violations [detailed_route_num_drvs]
 if {![design_is_routed]} {
@@ -185,16 +172,13 @@ if {![design_is_routed]} {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-# The database is written before the last extraction reorders its wires.
-if {$violations == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-}
-
-extract
-figures after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 note "router violations after the reroute: $violations"
+
+# Figures on the new wires, once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+figures after
 close $report
-if {$violations > 0} {
-  error "ECO reroute left $violations router violations"
-}

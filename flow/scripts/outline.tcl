@@ -45,7 +45,12 @@ set top_fixed [expr {2 * $::env(CHANNEL_WIDTH) + $::env(EGRESS_WIDTH)}]
 # =============================================================================
 # Outline
 # =============================================================================
-if {[info exists ::env(LANE_OUTLINE)]} {
+set frozen_size [string toupper $::env(DESIGN_NAME)]_DIE_SIZE
+if {[info exists ::env($frozen_size)]} {
+  # Frozen at RTL freeze: a later change of the synthesized area moves only
+  # the utilization.
+  lassign $::env($frozen_size) die_width die_height
+} elseif {[info exists ::env(LANE_OUTLINE)]} {
   # The packer spans the die height that the lanes and the spine set.
   source $::env(LANE_OUTLINE)
   set die_height [expr {2 * $kvq_lane_die_height + $spine}]
