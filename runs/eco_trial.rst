@@ -1,23 +1,20 @@
 .. ============================================================================
-.. eco_trial.rst  ECO on the packer's routed database
+.. eco_trial.rst  ECO trials on the packer's routed database
 .. ============================================================================
 
 =========================================
-ECO trial on the packer's routed database
+ECO trials on the packer's routed database
 =========================================
 
-1 Run
-=====
+1 First trial
+=============
 
-flow/scripts/eco.tcl was run on the packer's routed database
-(5_3_fillcell.odb) through the flow's ``run`` target on 4 threads, beside
-the lane's detailed route. It extracts the routed wires with OpenRCX (one RC
-corner for both timing corners), repairs slew, setup and hold, legalizes only
-the cells that changed, destroys the wires of the nets whose pins changed and
-routes again. A copy of the packer's build was used, so the packer's own
-results are unchanged.
-
-The repairs themselves took under a minute:
+flow/scripts/eco.tcl was first run on the packer's routed database
+(5_3_fillcell.odb) through the flow's ``run`` target on 4 threads, on a
+copy of the packer's build. It extracted the routed wires with OpenRCX in
+the same session, repaired slew, setup and hold, legalized only the cells
+that changed, destroyed the wires of the nets whose pins changed and routed
+again.
 
 .. code-block:: text
 
@@ -26,40 +23,78 @@ The repairs themselves took under a minute:
    [INFO RSZ-0032] Inserted 438 hold buffers.
    cells added, resized or moved: 594; nets rerouted: 1169 (724 had wires)
 
-Setup reached +0.07 ps and hold -0.6 ps at the 15 ps margin (one reset
-input, RSZ-0064). The figures after the reroute were never reached.
+The reroute's first pass reported 587,366 violations at 30% and was
+stopped. Extraction rewrites every net's wire in place, so the router found
+every untouched net broken. In one 22 x 25 um window the router's own check
+found 24 markers on the routed database and 41,020 after extraction alone.
+Copying the untouched wires back from an unextracted copy brought the first
+pass to 1,542 violations at 60%, at the pace of a full route, and it was
+stopped again.
 
-2 Reroute
-=========
+2 Second trial
+==============
 
-The first reroute spent 10 minutes in pin access, and its first pass then
-reported ``Completing 30% with 587366 violations`` after 11 minutes. It was
-stopped. Two causes were found.
+The second trial read the parasitics that the flow's final report had
+extracted (6_final.spef) and never extracted in the ECO's own session, so
+the untouched wires stayed exactly as routed. The repairs ran on those
+parasitics, with a 5 ps setup and an 8 ps hold margin:
 
-* Extraction rewrites every net's wire in place. The router's patches are
-  dropped and paths are re-encoded from M1, so the router then sees every
-  untouched net as broken, and it cannot rip those nets up in its first
-  passes. In one 22 x 25 um window at the packer's west edge the router's
-  own check found 24 markers on 5_3_fillcell.odb, 41,020 after extraction
-  alone, and 23 once the untouched wires were copied back from an
-  unextracted copy of the database.
-* The supply pins of the 445 new cells were left unconnected until after
-  routing.
+.. code-block:: text
 
-The script now copies the untouched wires back before the reroute, connects
-supplies first, and writes the database before its last extraction. On that
-version the reroute's first pass ran at 903 violations at 30% and 1,542 at
-60% after 20 minutes, at the pace of a full route. It was stopped there.
-Holding half of the untouched nets as special wires did not change its pace.
+   before   setup WNS    -55.1 ps TNS    -1174.8 ps | hold WNS   -16.5 ps TNS    -329.3 ps | slew pins 63 | cells 82865
+   design   setup WNS    -55.1 ps TNS    -1172.9 ps | hold WNS   -16.5 ps TNS    -329.3 ps | slew pins 0 | cells 36280
+   setup    setup WNS     -0.3 ps TNS       -0.3 ps | hold WNS   -16.5 ps TNS    -330.1 ps | slew pins 0 | cells 36245
+   hold     setup WNS     -0.3 ps TNS       -0.6 ps | hold WNS    -1.0 ps TNS      -1.8 ps | slew pins 0 | cells 36378
+   cells added, resized or moved: 328; nets rerouted: 655 (0 had wires)
+
+The setup repair removed 36 buffers (the hold delay cells on the input
+ports among them) and sized up 189 cells. The hold repair then put delay
+back where hold needed it. The first incremental global route stopped on
+overflow inside the hold repair (GRT-0232) until congestion was allowed
+there, as in the flow's own routes.
+
+The reroute took 8 minutes of pin access and then passed as listed below,
+on 4 threads beside two other runs.
+
+.. table:: Packer ECO reroute by pass
+
+   ===== ======= ======= ======= =======
+   Pass  0       1       2       3
+   ===== ======= ======= ======= =======
+   Count 2,148   358     313     34
+   Time  36 min  37 min  15 min  16 min
+   ===== ======= ======= ======= =======
+
+After the fourth pass the router stopped with an error, and no database
+was written:
+
+.. code-block:: text
+
+   Error: ln_data[451] 1 pin not visited #guides = 40
+   Error: checkConnectivity break, net ln_data[451]
+   [ERROR DRT-0206] checkConnectivity error.
+
+``ln_data[451]`` is an input port net whose hold cell (``hold6024``) the
+repairs had replaced, and the segment that the router left unconnected runs
+on M4 at the packer's west edge.
 
 3 Result
 ========
 
-The router's first passes visit the whole die however small the change, so
-an ECO reroute of the packer costs about as much as its first detailed route
-(about two hours beside other runs). The ECO stage is therefore not yet part
-of the flow, and the packer's setup, hold and slew misses stand in
-signoff/pending. Routing only the changed nets in a session of their own, or
-extracting in a separate process, are the next steps. The repairs before
-routing (165 resizes, 438 hold buffers) are the same kind that repair at
-global route would make before the first detailed route.
+The ECO's repairs close the packer's setup, hold and slew misses on
+extracted parasitics in a few minutes. Its reroute costs about as much as a
+first detailed route, because the router's first passes cover the whole
+die, and in this trial it broke a port net. The flow now:
+
+* repairs timing at global route, so that the ECO has little left to do
+  (runs/hold_buffers.rst, section 4);
+* runs the ECO as a stage between routing and finishing
+  (flow/scripts/eco_extract.tcl and flow/scripts/eco.tcl, with the
+  extraction in a session of its own);
+* keeps the nets of the ports, and the cells on them, out of the ECO's
+  changes;
+* skips the reroute when the repairs change nothing.
+
+The stage has not yet completed on any level, and the "0 had wires" count
+(the repaired nets had no wires left when the script came to destroy them)
+is not explained.

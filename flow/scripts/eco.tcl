@@ -72,6 +72,18 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
+# Nets of the ports, and the cells on them, keep their wires. In a trial on
+# the packer the router lost a pin of a rerouted input net at the edge
+# (DRT-0206, checkConnectivity on ln_data[451]) after four passes.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} { continue }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
