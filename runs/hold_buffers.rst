@@ -93,6 +93,12 @@ the lane has not been rebuilt.
    Hold-cell area share  11.47%        8.82%
    ===================== ============= =============
 
+The lane was rebuilt the same way up to its clock tree, with its new
+synthesis and floorplan (runs/register_names.rst, runs/routing.rst section
+9). Its tree step left setup at +1.99 ps and hold at -11.23 ps at the fast
+corner, with 4,726 hold cells, 6.66% of its cell area against 10.41% on the
+routed database of the 15 ps margin.
+
 The 15 ps column gives the timing of the packer's global route in
 runs/routing.rst, section 3, with no repair at that stage, and the hold
 cells of its routed database.

@@ -183,16 +183,62 @@ The trial's database had 322 overflow and 365 mm of wire on the same
 settings. This placement differs from the trial's in its density (0.55
 against 0.40), in the chains' order and in the lane's views, and which of
 these removed the overflow was not separated. Finding B1 is closed at global
-route. The top's detailed route on 8 threads then ran its passes as below, and
-was still running when this record was written. Its first pass took 15
-minutes.
+route.
+
+7 Detailed route on the routed views
+====================================
+
+The top's detailed route on 8 threads was run again from that global route
+and passed as below. It reached 25 violations in its 32nd pass and kept them
+through the 51st, while the later passes grew from about one minute to 10
+and 26 minutes each. It was stopped there, 3 hours in.
 
 .. table:: Top detailed-route violations by pass
 
-   ===== ===== ===== ===== ===== ===== ===== ===== =====
-   Pass  0     1     2     3     4     5     6     7
-   ===== ===== ===== ===== ===== ===== ===== ===== =====
-   Count 8,037 1,517 1,236 156   109   81    79    79
-   ===== ===== ===== ===== ===== ===== ===== ===== =====
+   ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+   Pass  0     1     2     3     4     5     7     10    15    20    32    33-50
+   ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+   Count 8,037 1,517 1,236 156   109   81    79    46    35    42    25    25 to 45
+   ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
+Every one of the 25 lies on M6 at the west or east die edge, between a
+signal pin and a supply strap (19 spacing, 6 shorts):
 
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:VSS net:eg_data[65]
+     bbox = (377.8930, 97.8560) - (378.0000, 97.8570) on Layer M6
+   violation type: Metal Spacing
+     srcs: net:VDD net:kv_data[52]
+
+The M6 straps (0.288 um wide, in pairs 0.096 um apart, every 5.4 um) run to
+both side edges. Pin ``eg_data[65]`` spans y = 97.856 to 97.888 um and the
+VSS strap below it ends at 97.857 um, so the two overlap by 1 nm. The pin
+placer keeps a pin's centre off a strap but not its edges, nor the 0.072 um
+that M6 asks beside a wide wire, so a pin on a track beside a strap, or in
+the gap of a pair, cannot be routed clean. The router cannot move pins.
+
+The top's pin script now excludes the side-edge slots within 0.1 um of
+every M6 strap (flow/jamuna_kvq/pins.tcl, 220 exclusions). On the top's
+placed database the pin placer then put 618 pins on M4 and 456 on M6 in the
+same regions, and no M6 signal pin's edge lay within 0.084 um of a strap. The
+top has not been placed or routed with it.
+
+8 Top to GDS
+============
+
+So that the top's GDS and sign-off run could be made in the session, its
+detailed route was run once more from the same global route, limited to six
+passes, and finished from there with the flow's own steps. The limit is not
+a flow setting. It was given on the command line of the flow's own targets,
+on the top's build of the runs above:
+
+.. code-block:: text
+
+   DETAILED_ROUTE_END_ITERATION=6 make -C $FLOW_HOME DESIGN_CONFIG=flow/jamuna_kvq/config.mk \
+     WORK_HOME=build/jamuna_kvq NUM_CORES=8 ... do-5_2_route do-5_3_fillcell do-5_route \
+     do-5_route.sdc do-final do-gds
+
+The routed top therefore keeps the markers of pass 5, among them the 25
+above.

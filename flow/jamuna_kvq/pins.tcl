@@ -36,6 +36,37 @@ set_io_pin_constraint -region bottom:$channel_x0-$channel_x1 \
   -pin_names [get_ports {reg_* rst_n scan_*}]
 
 # =============================================================================
+# Straps at the side edges
+# =============================================================================
+# The M6 straps run to the west and east edges. The pin placer keeps pins
+# off them but not out of their spacing, and the routed top kept 25 markers,
+# all of them M6 pins within 1 nm of a strap, so pins stay 0.1 um clear.
+set strap_keepout 0.1
+set exclusions {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M6"} {
+        continue
+      }
+      set y0 [format %.3f [expr {[ord::dbu_to_microns [$box yMin]] - $strap_keepout}]]
+      set y1 [format %.3f [expr {[ord::dbu_to_microns [$box yMax]] + $strap_keepout}]]
+      if {[ord::dbu_to_microns [$box xMin]] <= $die_x0} {
+        lappend exclusions left:$y0-$y1
+      }
+      if {[ord::dbu_to_microns [$box xMax]] >= $die_x1} {
+        lappend exclusions right:$y0-$y1
+      }
+    }
+  }
+}
+foreach exclusion [lsort -unique $exclusions] {
+  lappend ::env(PLACE_PINS_ARGS) -exclude $exclusion
+}
+utl::info FLW 941 "[llength [lsort -unique $exclusions]] pin exclusions beside M6 straps at the side edges."
+
+# =============================================================================
 # Clock
 # =============================================================================
 # The H-tree starts at the middle of the south edge, which lies under lane 1,
