@@ -144,6 +144,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.sum
 $(BUILD)/%/views.done: $(BUILD)/%/final.done
 	$(call orfs,$*) do-generate_abstract CORNERS=slow
 	$(call orfs,$*) do-generate_abstract CORNERS=fast
+	$(call orfs,$*) do-generate_abstract CORNERS=typ
 	touch $@
 
 synth-%: $(BUILD)/%/synth.done ;

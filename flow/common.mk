@@ -28,6 +28,10 @@ export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_FAST_LIBS)
 
+# The typical corner only writes the partitions' typical views, which the
+# top's sign-off reads.
+export TYP_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # =============================================================================
 # Synthesis
 # =============================================================================

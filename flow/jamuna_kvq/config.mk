@@ -16,6 +16,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/jamuna_kvq/synth_partitions.tcl
 export ADDITIONAL_LEFS  += $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block).lef)
 PARTITION_SLOW_LIBS      = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_slow.lib)
 PARTITION_FAST_LIBS      = $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/$(block)_fast.lib)
+export ADDITIONAL_GDS   += $(foreach block,$(PARTITIONS),$(call partition_results,$(block))/6_final.gds)
+export GDS_ALLOW_EMPTY   = fake.*
 
 # The SRAM wrappers are read with the rest of the RTL, so synthesis needs the
 # SRAM views to know the macros, although none is placed at this level.

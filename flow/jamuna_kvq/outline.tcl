@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/macro_util.tcl
 
 # Lanes stand in two columns of two with a channel between the columns and
 # another before the packer. The spine runs between the lane rows, and the
-# egress strip lies east of the packer at the die edge. The core fills the die.
+# egress strip lies east of the packer at the die edge.
 lassign [macro_size kvq_lane] lane_width lane_height
 lassign [macro_size kvq_packer] packer_width packer_height
 
@@ -14,7 +14,12 @@ set die_width [expr {2 * $lane_width + 2 * $::env(CHANNEL_WIDTH) + $packer_width
 set die_height [expr {max(2 * $lane_height + $::env(SPINE_HEIGHT), $packer_height)}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+
+# A rail on the die edge would reach outside the die, where the grid places
+# none, so the core keeps one row clear at the south and north edges. Rows on
+# the edge left 29 cells without VSS in the first routed top.
+set row_height 0.270
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $row_height $die_width [expr {$die_height - $row_height}]]
 
 utl::info FLW 951 [format "Die %.3f x %.3f um, lanes %.3f x %.3f um, packer %.3f x %.3f um." \
   $die_width $die_height $lane_width $lane_height $packer_width $packer_height]
