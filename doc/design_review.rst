@@ -100,10 +100,10 @@ per cycle (8 datapaths a lane).
                                                                                        the routed views
                                                                                        (runs/top_congestion.rst)
    B2   A short top-to-lane crossing needs high     Top launch registers on a clock    flat timing at SS and FF
-        72 ps of hold margin against about          branch about 45 ps late, SRAM      (not yet run on a routed
-        29 ps of clock-to-Q and wire, 43            clocks about 40 ps early in the    design), hold-buffer area
-        ps short. Buffering its 2,188 bits          partitions, and partition views    per level (over 10% after
-        takes about 380 um2, above the              written one corner per session     the tree, signoff/pending)
+        72 ps of hold margin against about          branch about 45 ps late, SRAM      on the routed design, hold
+        29 ps of clock-to-Q and wire, 43            clocks about 40 ps early in the    misses up to 14.6 ps at
+        ps short. Buffering its 2,188 bits          partitions, and partition views    FF; hold-buffer area per
+        takes about 380 um2, above the              written one corner per session     level (signoff/pending)
         top's 10% hold-buffer allowance.            without a driving cell.
    B3   Page buffer banks turned to face   medium   Banks upright, two at each end,    floorplan check script
         north or south are 84 um wide,              with pin edges toward a central    (macro orientation, pin
@@ -116,11 +116,11 @@ per cycle (8 datapaths a lane).
         (lane 57%, packer 54%).                     is set at RTL freeze from the      freeze)
                                                     synthesized areas.
    B5   ``scan_en`` held constant in the   medium   The flow's SDC leaves ``scan_en``  shift-mode sign-off timing
-        flow's SDC. The flow leaves the             free, and sign-off sets it in each at both corners (not yet
-        registers behind clock gates                mode by case analysis.             run), scan shift
-        untimed in shift while sign-off                                                simulation (passes on the
-        times them, and chain hops of 26                                               placed netlists)
-        to 35 ps clock-to-Q fail with more
+        flow's SDC. The flow leaves the             free, and sign-off sets it in each at both corners (run at
+        registers behind clock gates                mode by case analysis.             every level; hold misses
+        untimed in shift while sign-off                                                listed), scan shift
+        times them, and chain hops of 26                                               simulation (passes on the
+        to 35 ps clock-to-Q fail with more                                             final netlists)
         than 8 ps of skew.
    C1   A stalled lane stream holds a key  high     No maximum of a tile, in the       RTL assertion in the lane,
         tile's scale beats while the next           register file or the value         bench run trickle (case
@@ -140,7 +140,7 @@ per cycle (8 datapaths a lane).
    ==== ================================== ======== ================================== ==========================
 
 The bench runs, the lane assertions and the floorplan check script run in CI.
-The checks marked "to be run" (the global-route congestion report, flat
+The checks that need the full flow (the global-route congestion report, flat
 timing at SS and FF, the hold-buffer area report, shift-mode sign-off timing
-and the scan shift simulation) need the full flow and have no result yet.
-Their results will be recorded in the runs (runs/).
+and the scan shift simulation) have run on the routed design, and their
+figures are in the runs (runs/) and in signoff/pending.

@@ -2,9 +2,9 @@
 .. eco_trial.rst  ECO trials on the packer's routed database
 .. ============================================================================
 
-=========================================
+==========================================
 ECO trials on the packer's routed database
-=========================================
+==========================================
 
 1 First trial
 =============
