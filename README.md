@@ -83,9 +83,13 @@ Closed:
 Open (signoff/pending lists the misses with their figures):
 
 * Every level has run the whole `signoff run`, and none passes. The lane
-  passes 23 checks and the packer 24. At the top, DRC, LVS and the other
-  checks listed in runs/signoff_jamuna_kvq.txt were run, and slack,
-  electrical, clocks, routing, grid, IR drop and structure fail.
+  passes 23 checks and the packer 24. The top passes 19, among them equiv,
+  rtl, gatesim, bench, coverage, mutants, crossings and power, and fails
+  slack, electrical, clocks, routing, grid, IR drop, DRC, LVS, levels and
+  structure (runs/signoff_jamuna_kvq.txt). The structure miss was two
+  address bits that the specification ignores, which are now listed, and a
+  structure run alone then passes. The IR split cannot be judged without
+  the top's drop figure.
 * Both partitions miss setup by about 59 ps at SS on input-port paths, hold
   by 8 to 15 ps at FF into SRAM write data, and slew on 35 and 63 pins. The
   cause is the hold delay cell on each port bit from the tree step's 15 ps
