@@ -21,8 +21,9 @@ first settings and the second the flow's route at 10% derating, and the
 resizer's buffer limit, and the last one its rerun with chains ordered by
 clock kind and a 5 ps hold margin. The first eco_trial row gives the figures before its repairs,
 and the second those after its repairs on the final report's parasitics, with the router's count at
-its fourth pass, where it stopped with an error (runs/eco_trial.rst). The last top_congestion row
-is its detailed route at the 51st pass. The margin_5ps rows are the rebuilds with a 5 ps hold margin
+its fourth pass, where it stopped with an error (runs/eco_trial.rst). The top_congestion 5_2 row
+is its detailed route at the 51st pass, and the 6 row the top finished from a route cut to six passes,
+with the sign-off run's slack. The margin_5ps rows are the rebuilds with a 5 ps hold margin
 and repair at global route (runs/hold_buffers.rst, section 4).
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
@@ -48,6 +49,7 @@ top_congestion     jamuna_kvq 4_1   -17.6    -        +5.0       -        -     
 eco_trial          kvq_packer 5_4   -55.1    -1,175   -16.5      -        -      -
 eco_trial          kvq_packer 5_4   -0.3     -0.6     -1.0       -        34     -
 top_congestion     jamuna_kvq 5_2   -        -        -          0        25     -
+top_congestion     jamuna_kvq 6     -2.8     -3.9     -6.6 (FF)  0        79     2,543.0
 margin_5ps         kvq_packer 5_1   +0.13    0        +5.06      0        -      4,985.0
 margin_5ps         kvq_lane   4_1   +1.99    -        -11.23     -        -      7,242.4
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
