@@ -228,8 +228,8 @@ top has not been placed or routed with it.
 8 Top to GDS
 ============
 
-So that the top's GDS and sign-off run could be made in the session, its
-detailed route was run once more from the same global route, limited to six
+So that the top could reach GDS and its sign-off run without the slow late
+passes, its detailed route was run once more from the same global route, limited to six
 passes, and finished from there with the flow's own steps. The limit is not
 a flow setting. It was given on the command line of the flow's own targets,
 on the top's build of the runs above:
