@@ -19,4 +19,4 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_layer_rc.tcl
 # database has little left to change.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/scripts/route_overflow.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/scripts/route_layers.tcl
