@@ -534,3 +534,6 @@ which the flops load their functional inputs as in normal operation.
 ``scan_en``, at the top and at every partition, must change at least 3 ``clk``
 cycles before the next capture or shift edge, because its fanout is timed as a
 3-cycle multicycle path.
+Because every rising edge shifts or captures, ``clk`` must be stopped for
+those 3 cycles, before a capture edge and again before the first shift edge
+after it.

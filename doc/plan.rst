@@ -1125,13 +1125,23 @@ the edge that uses it. The Jamuna-KVQ interface, section 11, therefore
 requires that ``scan_en``, at the top and at every partition, changes at
 least 3 ``clk`` cycles before the next capture or shift edge. The scan flush
 bench (tb/kvq_scan_flush_tb.sv) raises ``scan_en`` and holds the clock low
-for 3 periods before the first shift edge. It records each change of
-``scan_en`` and fails the run on any rising clock edge less than 3 periods
-after one. ``make scan-enable-fault`` runs the lane's flush bench with
-``scan_en`` raised two periods before the first edge (``+scan_en_lead=2``).
-The target passes only if the bench fails on that edge while all chains
-still flush. A zero-delay simulation shifts correctly whatever the
-settling time, so only the settling check can fail such a run.
+for 3 periods before the first shift edge, flushes a pattern through every
+chain, stops the clock, lowers ``scan_en`` 3 periods before one capture edge,
+raises it again and restarts the clock 3 periods later, and flushes a second
+pattern. It records each change of ``scan_en`` and fails the run on any
+rising clock edge less than 3 periods after one. It also fails a chain whose
+captured bits all equal the first pattern shifted on, which would mean that
+``scan_en`` never reached its scan muxes. The captured values themselves are
+not predicted, so one flop that fails to capture is not found.
+
+Two targets show these checks failing. ``make scan-enable-fault`` runs the
+lane's flush bench with ``scan_en`` raised two periods before the first edge
+(``+scan_en_lead=2``). ``make scan-capture-fault`` runs it with ``scan_en``
+lowered two periods before the capture edge, raised two periods before the
+next shift edge, held high over the capture edge, and with one bit of the
+second pattern inverted. Each run must fail on its own check alone. A
+zero-delay simulation shifts correctly whatever the settling time, so only
+the settling check can fail the first three kinds of run.
 
 Two entries of the sign-off configurations affect checks other than timing.
 ``[[inserted]]`` holds ``scan_en`` at 0 when the RTL and the netlists are

@@ -10,7 +10,7 @@ SCAN_SIMULATOR ?= verilator
 SIM_BUILD       = $(BUILD)/sims
 SIM_DIR         = $(SIM_BUILD)/$(SIM_STAGE)
 
-.PHONY: scan-flush scan-flush-fault scan-enable-fault xcheck xcheck-netlist xcheck-fault
+.PHONY: scan-flush scan-flush-fault scan-enable-fault scan-capture-fault xcheck xcheck-netlist xcheck-fault
 
 # =============================================================================
 # Cell models
@@ -58,13 +58,13 @@ $(eval $(call trace_rule,jamuna_kvq,$(PARTITION_TABLES)))
 # Verilator has two states, so a bit that depends on state the flush never
 # wrote shows up as a mismatch under one of two random initial states rather
 # than as X. SCAN_SIMULATOR=icarus runs the same bench in four states, in
-# about 3 minutes for the packer and 8 for a lane.
+# about 7 minutes for the packer and 18 for a lane.
 netlists_kvq_lane   = $(SIM_DIR)/kvq_lane/netlist.v
 netlists_kvq_packer = $(SIM_DIR)/kvq_packer/netlist.v
 netlists_jamuna_kvq = $(SIM_DIR)/jamuna_kvq/netlist.v $(netlists_kvq_lane) $(netlists_kvq_packer)
 
 # The C++ is compiled at -O1 rather than -Os. At the top that cuts its build
-# from about 9 to 4 minutes, and the run still takes about 5 seconds.
+# from about 9 to 4 minutes, and the run still takes about 8 seconds.
 VERILATOR_FLAGS = --binary --timing -j $(SIM_THREADS) --x-initial unique --x-assign unique \
                   -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN
 
@@ -112,7 +112,8 @@ $(FAULT_DIR)/%.odb: tests/cases/scan/%.tcl $(FAULT_ODB)
 	  || { tail $(@D)/$*.edit.log; exit 1; }
 
 scan-flush-fault: $(FAULT_DIR)/cut_link.odb $(FAULT_DIR)/swapped_links.odb \
-                  $(FAULT_DIR)/shift_enable_low.odb $(SIM_BUILD)/cells.v scan-enable-fault
+                  $(FAULT_DIR)/shift_enable_low.odb $(SIM_BUILD)/cells.v scan-enable-fault \
+                  scan-capture-fault
 	if ($(call scan_trace,$(FAULT_DIR)/cut_link.odb,$(FAULT_DIR)/cut_link,$(call stitch_report,$(FAULT_LEVEL)))); then \
 	  echo "scan trace passed a cut chain"; exit 1; fi
 	grep -q '^FAIL  chain from scan_in\[[01]\] is broken' $(FAULT_DIR)/cut_link/trace.log
@@ -137,11 +138,55 @@ scan-enable-fault: $(SIM_DIR)/$(FAULT_LEVEL)/flush.$(SCAN_SIMULATOR)
 	if $(call run_flush,$(<D),$(SCAN_ENABLE_FAULT)/flush.log,+scan_en_lead=2); then \
 	  echo "scan flush passed scan_en raised two cycles before a shift edge"; exit 1; fi
 	grep -E '^(FAIL|SCAN)' $(SCAN_ENABLE_FAULT)/flush.log
-	grep -q '^FAIL  scan_en changed at 1.0 ns, 20.0 ns before the clock edge at 21.0 ns' $(SCAN_ENABLE_FAULT)/flush.log
+	grep -q '^FAIL  scan_en changed at 1.0 ns, 20.0 ns before the shift edge at 21.0 ns' $(SCAN_ENABLE_FAULT)/flush.log
 	grep -q '^SCAN FLUSH FAIL  1 of [0-9]* clock edges under 3 cycles' $(SCAN_ENABLE_FAULT)/flush.log
 	if grep -q '^FAIL  chain' $(SCAN_ENABLE_FAULT)/flush.log; then \
 	  echo "a chain failed, so the settling check was not shown alone"; exit 1; fi
 	@echo "scan flush rejected scan_en raised two cycles before a shift edge"
+
+# The capture between the two flushes. scan_en lowered two cycles before the
+# capture edge, or raised two cycles before the next shift edge, must fail
+# the settling check alone. A capture edge with scan_en still high must fail
+# the capture check, and an inverted first bit of the second pattern must
+# fail the second flush on every chain at the first bit that it compares.
+SCAN_CAPTURE_FAULT = $(FAULT_DIR)/capture
+
+scan-capture-fault: $(SIM_DIR)/$(FAULT_LEVEL)/flush.$(SCAN_SIMULATOR)
+	@mkdir -p $(SCAN_CAPTURE_FAULT)
+
+	if $(call run_flush,$(<D),$(SCAN_CAPTURE_FAULT)/capture_lead.log,+capture_lead=2); then \
+	  echo "scan flush passed scan_en lowered two cycles before the capture edge"; exit 1; fi
+	grep -E '^(FAIL|SCAN)' $(SCAN_CAPTURE_FAULT)/capture_lead.log
+	grep -q '^FAIL  scan_en changed at [0-9.]* ns, 20.0 ns before the capture edge' $(SCAN_CAPTURE_FAULT)/capture_lead.log
+	grep -q '^SCAN FLUSH FAIL  1 of [0-9]* clock edges under 3 cycles' $(SCAN_CAPTURE_FAULT)/capture_lead.log
+	if grep -q '^FAIL  chain' $(SCAN_CAPTURE_FAULT)/capture_lead.log; then \
+	  echo "a chain failed, so the settling check was not shown alone"; exit 1; fi
+
+	if $(call run_flush,$(<D),$(SCAN_CAPTURE_FAULT)/resume_lead.log,+resume_lead=2); then \
+	  echo "scan flush passed scan_en raised two cycles before the shift edge after a capture"; exit 1; fi
+	grep -E '^(FAIL|SCAN)' $(SCAN_CAPTURE_FAULT)/resume_lead.log
+	grep -q '^FAIL  scan_en changed at [0-9.]* ns, 20.0 ns before the shift edge' $(SCAN_CAPTURE_FAULT)/resume_lead.log
+	if grep -q '^FAIL  scan_en changed at 1.0 ns' $(SCAN_CAPTURE_FAULT)/resume_lead.log; then \
+	  echo "the first shift edge failed instead of the one after the capture"; exit 1; fi
+	grep -q '^SCAN FLUSH FAIL  1 of [0-9]* clock edges under 3 cycles' $(SCAN_CAPTURE_FAULT)/resume_lead.log
+	if grep -q '^FAIL  chain' $(SCAN_CAPTURE_FAULT)/resume_lead.log; then \
+	  echo "a chain failed, so the settling check was not shown alone"; exit 1; fi
+
+	if $(call run_flush,$(<D),$(SCAN_CAPTURE_FAULT)/no_capture.log,+no_capture); then \
+	  echo "scan flush passed a capture edge with scan_en high"; exit 1; fi
+	grep -E '^(FAIL|SCAN)' $(SCAN_CAPTURE_FAULT)/no_capture.log
+	grep -q '^SCAN FLUSH FAIL  2 of 2 chains shifted at the capture edge' $(SCAN_CAPTURE_FAULT)/no_capture.log
+	if grep -q '^FAIL  scan_en\|^FAIL  chain [0-9]*, flush' $(SCAN_CAPTURE_FAULT)/no_capture.log; then \
+	  echo "a flush or the settling check failed, so the capture check was not shown alone"; exit 1; fi
+
+	if $(call run_flush,$(<D),$(SCAN_CAPTURE_FAULT)/second_flush_error.log,+second_flush_error=0); then \
+	  echo "scan flush passed a wrong bit in the second pattern"; exit 1; fi
+	grep -E '^(FAIL|SCAN)' $(SCAN_CAPTURE_FAULT)/second_flush_error.log
+	grep -q '^SCAN FLUSH FAIL  2 of 2 chains in flush 2' $(SCAN_CAPTURE_FAULT)/second_flush_error.log
+	if grep '^FAIL' $(SCAN_CAPTURE_FAULT)/second_flush_error.log \
+	  | grep -v '^FAIL  chain [0-9]*, flush 2: .* \([0-9][0-9]*\) flops: 1 of [0-9]* bits wrong, 0 unknown, first at cycle \1 ('; then \
+	  echo "the wrong bit was not reported alone at the first compared cycle of each chain"; exit 1; fi
+	@echo "scan flush rejected every bad capture sequence"
 
 # =============================================================================
 # Reset X check

@@ -103,8 +103,10 @@ yet proven on a routed database unless stated:
   (the lane's rebuild had stopped on EST-0005).
 * The scan flush bench asserts that `scan_en` changes at least 3 cycles
   before the next shift or capture edge, the rule behind the SDCs'
-  multicycle (specification, section 11), and `make scan-enable-fault`
-  shows it failing on an early driver.
+  multicycle (specification, section 11). It flushes every chain, captures
+  once and flushes a second pattern, so both the capture and the shift side
+  of the rule are exercised. `make scan-enable-fault` and
+  `make scan-capture-fault` show it failing on early drivers.
 * The bench has a twelfth run, `reset_rules`, which covers every reset rule
   of the specification on every port, and passes.
 * `make handoff` builds the hand-off views with a check for each, and
@@ -163,6 +165,7 @@ PASS is signed off.
 | `make flat-timing`, `make flat-timing-fault` | flat timing of the assembled design in OpenSTA at SS and FF in both modes, with clock insertion, skew and tap spread |
 | `make scan-flush`, `make scan-flush-fault` | the scan shift simulation through all 12 chains, per level and on the whole top |
 | `make scan-enable-fault` | the flush bench with `scan_en` raised two cycles before the first shift edge, which its settling check must reject |
+| `make scan-capture-fault` | the flush bench with `scan_en` changed two cycles before the capture edge or the next shift edge, held high over the capture edge, or a wrong bit in the second pattern, each of which must fail |
 | `make handoff`, `make handoff-fault` | the hand-off views under build/handoff with their checks (doc/integration.rst, section 9); the second proves that each check rejects its bad input |
 | `make flat-timing-fault-taps` | flat timing on the routed top with its register tap renamed, which must fail |
 | `make xcheck`, `make xcheck-netlist`, `make xcheck-fault` | the four-state reset simulation in Icarus: no control output unknown after reset |
