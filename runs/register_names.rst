@@ -79,5 +79,19 @@ reproduction, every flip-flop then carries an RTL name:
    ============================== ======== =========
 
 The remaining 34 are merged copies and submodule names, kinds that the
-comparison is documented to handle. The fix takes effect at the lane's
-next rebuild, and the comparison has not been run on it.
+comparison is documented to handle.
+
+4 Result on the rebuilt lane
+============================
+
+The rebuilt lane (synthesized with the fix, flow at commit ``305e9b3``) was
+compared with its RTL by the sign-off rtl check on the database after the
+clock tree (4_cts.odb), since the routed database did not yet exist. All six
+items passed in 135 s, against a failure after 1,592 s in the first pass::
+
+    PASS  rtl          6 of 6 items passed, 135 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1]
+
+No register was left without a partner. The check on the final database
+runs with the lane's whole sign-off.
