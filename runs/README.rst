@@ -30,7 +30,9 @@ pass's views (runs/rebuild.rst): the lane's first global route, which
 stopped on EST-0005 with 217 congested gcells, its second, and the routes
 at their last pass when the record was written. The budgets rows are the partitions
 placed again on the new port loads and transition budget (runs/rebuild.rst,
-section 5).
+section 5). The derating rows are the partitions' routes from those trees with M2
+and M3 derated at global route, at their last pass when the machine was
+replaced (runs/route_time.rst, section 3).
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -68,6 +70,10 @@ budgets            kvq_lane   3_5   +26.3    0        -16.2 (FF) -        -     
 budgets            kvq_packer 3_5   +2.8     0        +5.9 (FF)  -        -      4,299.8
 budgets            kvq_lane   4_1   +0.01    -        -11.88     -        -      7,253.8
 budgets            kvq_packer 4_1   +0.01    -        +0.20      -        -      4,956.4
+derating           kvq_lane   5_1   -23.5    -115     -7.1       9        -      -
+derating           kvq_lane   5_2   -        -        -          9        16,180 -
+derating           kvq_packer 5_1   -1.3     -5       -          0        -      -
+derating           kvq_packer 5_2   -        -        -          0        911    -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

@@ -40,12 +40,56 @@ M2 is the first routing layer, where every cell pin on M1 is reached, so
 these are pin-access conflicts between neighbouring cells. They follow the
 cell density, which is even across the partition, and not any one region.
 
-3 Status
+3 Layer derating at global route (run derating)
+================================================
+
+The partitions' global route now leaves part of M2 and M3 to pin access:
+flow/scripts/route_layers.tcl sets the layer adjustment to 0.55 on M2, 0.40
+on M3, 0.20 on M4 and 0.15 on M5 in PRE_GLOBAL_ROUTE_TCL, where the stock
+flow gives every layer the same adjustment. It is set only before global
+route, so the placer's routability estimate does not read it. The top keeps
+its own 10% on every layer (flow/jamuna_kvq/route_clock_layers.tcl).
+
+Both partitions were routed again from their trees on the new budgets (lane
+on 8 threads, packer on 6). The global router's demand moved from M2 to M4:
+
+.. table:: Global route with the new derating
+
+   =========== ============ ============ ======== ========== ===============
+   Level       M2 demand    M4 demand    Overflow Vias       Setup after
+                                                             repair (SS)
+   =========== ============ ============ ======== ========== ===============
+   kvq_lane    167k to 101k 100k to 163k 9        429k to    -23.5 ps
+                                                  480k       (TNS -115 ps)
+   kvq_packer  113k to 79k  -            0        -          -1.3 ps
+                                                             (TNS -5 ps)
+   =========== ============ ============ ======== ========== ===============
+
+The lane's hold repair left RSZ-0064 (-7.1 ps at a register of the
+statistics unit), to be taken up by the ECO stage.
+
+.. table:: Detailed route, violations after each pass
+
+   ===== ===================== =====================
+   Pass  Lane, 8 threads       Packer, 6 threads
+   ===== ===================== =====================
+   0     16,180 in 40 min      10,365 in 28 min
+   1     (stopped after 37     1,338 in 32 min
+         min)
+   2     -                     911 in 32 min
+   ===== ===================== =====================
+
+Pass 0 gave 19% fewer violations at the lane and 15% fewer at the packer
+than the first full pass, and M2's share of the packer's markers fell from
+52% to 45%. Passes 1 and 2 of the packer ended 30% and 38% below the first
+pass's counts, but each took about as long, on two threads fewer. The
+derating is kept: it lowers the markers at their layer, but it is no large
+cut in time. Both routes were ended in their passes when the machine that
+ran them was replaced, and the partitions were rebuilt from synthesis with
+this derating in the next run (section 4).
+
+4 Status
 ========
 
-No change against this cause was tried in this session. The detailed route
-cannot be judged before it runs, and a pass 0 alone costs 30 minutes on 8
-threads at the lane. The candidates are a higher global-route derating of
-M2 than the platform's 25% on every layer, so that fewer nets enter M2, and
-cell padding where the pins are densest. The rebuilt packer's pass 0 on 4
-threads gave 12,104 violations, as before.
+Cell padding where the pins are densest is the next candidate against the
+M2 pin-access markers, and has not been tried.
