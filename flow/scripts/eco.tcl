@@ -133,12 +133,14 @@ global_connect
 # Nets whose pins changed, or that touch a cell that was added, resized or
 # moved, lose their wires and are routed again.
 set changed_insts 0
+set changed_list {}
 array set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {![info exists placed_before($name)] || $placed_before($name) ne $now} {
     incr changed_insts
+    lappend changed_list $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { set rerouted([$net getName]) $net }
@@ -152,6 +154,49 @@ foreach net [$block getNets] {
     set rerouted($name) $net
   }
 }
+# Cells that abut a changed cell in its row, within ECO_ACCESS_REACH um:
+# their pins' access points are computed again, so their nets are rerouted
+# too, rather than found without access by the router (DRT-1231).
+set reach [ord::microns_to_dbu $::env(ECO_ACCESS_REACH)]
+array set row_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![$inst isPlaced]} { continue }
+  set box [$inst getBBox]
+  lappend row_insts([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $changed_list {
+  set box [$inst getBBox]
+  if {![info exists row_insts([$box yMin])]} { continue }
+  set left  [expr {[$box xMin] - $reach}]
+  set right [expr {[$box xMax] + $reach}]
+  foreach entry $row_insts([$box yMin]) {
+    lassign $entry xmin xmax other
+    if {$xmax < $left || $xmin > $right || $other eq $inst} { continue }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [info exists rerouted([$net getName])]} { continue }
+      set rerouted([$net getName]) $net
+      incr neighbours
+    }
+  }
+}
+note "nets of cells beside a change: $neighbours"
+
+proc destroy_inst_wires {inst} {
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 set destroyed 0
 foreach name [array names rerouted] {
   set wire [$rerouted($name) getWire]
@@ -177,9 +222,37 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_ec
 # =============================================================================
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+
+# The router computes pin access again for the cells beside a change, and it
+# stops with DRT-1231 on a pin of an untouched net whose old wire leaves it
+# no access point. That cell's nets then lose their wires, and the route runs
+# again, at most ECO_ACCESS_RETRIES times.
+set retries 0
 set start [clock seconds]
-detailed_route {*}$route_args
-note "reroute: [expr {([clock seconds] - $start) / 60}] min"
+while {1} {
+  # The error itself carries only its number; the pin is in the message.
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log_text [utl::teeStringEnd]
+  if {!$failed} { break }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log_text -> pin] ||
+      ![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] ||
+      [incr retries] > $::env(ECO_ACCESS_RETRIES)} {
+    note "FAIL: the reroute stopped: $message"
+    close $report
+    error "ECO reroute stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} {
+    note "FAIL: DRT-1231 names $pin, whose cell is not in the block"
+    close $report
+    error "ECO reroute stopped on an unknown pin $pin"
+  }
+  set cleared [destroy_inst_wires $inst]
+  note "retry $retries: $pin had no access point; $cleared nets of [$inst getName] lose their wires"
+}
+note "reroute: [expr {([clock seconds] - $start) / 60}] min, $retries retries"
 
 set violations [detailed_route_num_drvs]
 if {![design_is_routed]} {
