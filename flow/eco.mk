@@ -13,7 +13,5 @@ export ECO_HOLD_MARGIN  = 5
 export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 20
 # Nets of cells within this reach (um) of a changed cell in its row are
-# rerouted too, and a reroute that stops on a pin without access point
-# (DRT-1231) clears that cell's nets and runs again, at most this many times.
-export ECO_ACCESS_REACH   = 0.216
-export ECO_ACCESS_RETRIES = 3
+# rerouted too.
+export ECO_ACCESS_REACH = 0.216

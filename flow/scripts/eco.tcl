@@ -183,20 +183,6 @@ foreach inst $changed_list {
 }
 note "nets of cells beside a change: $neighbours"
 
-proc destroy_inst_wires {inst} {
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
 set destroyed 0
 foreach name [array names rerouted] {
   set wire [$rerouted($name) getWire]
@@ -223,36 +209,36 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_ec
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 
-# The router computes pin access again for the cells beside a change, and it
-# stops with DRT-1231 on a pin of an untouched net whose old wire leaves it
-# no access point. That cell's nets then lose their wires, and the route runs
-# again, at most ECO_ACCESS_RETRIES times.
-set retries 0
+# On a routed block the router can stop with DRT-1231 on a pin of an
+# untouched net that it rips up, because that pin kept no access point.
+# Clearing that cell's nets only moved the error to another pin on the
+# packer, so every signal wire is cleared and the route runs once more from
+# the guides, as a first route does.
 set start [clock seconds]
-while {1} {
-  # The error itself carries only its number; the pin is in the message.
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log_text [utl::teeStringEnd]
-  if {!$failed} { break }
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log_text -> pin] ||
-      ![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name] ||
-      [incr retries] > $::env(ECO_ACCESS_RETRIES)} {
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set log_text [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log_text -> pin]} {
     note "FAIL: the reroute stopped: $message"
     close $report
     error "ECO reroute stopped: $message"
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} {
-    note "FAIL: DRT-1231 names $pin, whose cell is not in the block"
-    close $report
-    error "ECO reroute stopped on an unknown pin $pin"
+  note "reroute stopped after [expr {([clock seconds] - $start) / 60}] min: $pin had no access point"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
-  set cleared [destroy_inst_wires $inst]
-  note "retry $retries: $pin had no access point; $cleared nets of [$inst getName] lose their wires"
+  note "every signal wire cleared ($cleared nets), full route from the guides"
+  set start [clock seconds]
+  detailed_route {*}$route_args
 }
-note "reroute: [expr {([clock seconds] - $start) / 60}] min, $retries retries"
+note "reroute: [expr {([clock seconds] - $start) / 60}] min"
 
 set violations [detailed_route_num_drvs]
 if {![design_is_routed]} {
