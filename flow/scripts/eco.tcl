@@ -109,7 +109,10 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
 
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 figures design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Buffer removal took out the hold cells behind the packer's input buffers
+# (ln_data[150], -5.3 ps at FF), and hold repair cannot add them back on a
+# net driven by a port's cell, which stays untouched here.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 figures setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 figures hold
