@@ -56,7 +56,7 @@ PLACE_INPUTS     = $(BUILD)/$*/floorplan.sum flow/scripts/scan_stitch.tcl \
 CTS_INPUTS       = $(BUILD)/$*/place.sum flow/clock.mk flow/scripts/clock_util.tcl flow/scripts/cts_pre.tcl \
                    flow/scripts/cts_post.tcl $(wildcard flow/$*/clock*)
 ROUTE_INPUTS     = $(BUILD)/$*/cts.sum flow/route.mk $(wildcard flow/scripts/route_*.tcl flow/$*/route_*.tcl)
-ECO_INPUTS       = $(BUILD)/$*/route.sum flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_extract.tcl \
+ECO_INPUTS       = $(BUILD)/$*/route.sum flow/eco.mk $(wildcard flow/scripts/eco*.tcl) \
                    $(wildcard flow/$*/eco_*.tcl flow/$*/clock_balance.tcl)
 FINAL_INPUTS     = $(BUILD)/$*/eco.sum flow/route.mk $(wildcard flow/scripts/final_*.tcl)
 

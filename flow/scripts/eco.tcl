@@ -114,6 +114,10 @@ figures design
 # net driven by a port's cell, which stays untouched here.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 figures setup
+source $::env(FLOW_DIR)/scripts/eco_delay_cells.tcl
+figures delay
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+figures setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 figures hold
 
@@ -213,21 +217,19 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 
 # On a routed block the router can stop with DRT-1231 on a pin of an
-# untouched net that it rips up, because that pin kept no access point.
-# Clearing that cell's nets only moved the error to another pin on the
-# packer, so every signal wire is cleared and the route runs once more from
-# the guides, as a first route does.
+# untouched net that it rips up, because that pin kept no access point, or
+# lose a pin of a port net (DRT-0206). Clearing the named cell's nets only
+# moved the error to another pin on the packer, so after any stop every
+# signal wire is cleared and the route runs once more from the guides, as a
+# first route does.
 set start [clock seconds]
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
 set log_text [utl::teeStringEnd]
 if {$failed} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log_text -> pin]} {
-    note "FAIL: the reroute stopped: $message"
-    close $report
-    error "ECO reroute stopped: $message"
-  }
-  note "reroute stopped after [expr {([clock seconds] - $start) / 60}] min: $pin had no access point"
+  set cause $message
+  regexp {\[ERROR (DRT-\d+)\] ([^\n]*)} $log_text -> code cause
+  note "reroute stopped after [expr {([clock seconds] - $start) / 60}] min: $cause"
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
