@@ -75,12 +75,17 @@ foreach net [$block getNets] {
 # Nets of the ports, and the cells on them, keep their wires. In a trial on
 # the packer the router lost a pin of a rerouted input net at the edge
 # (DRT-0206, checkConnectivity on ln_data[451]) after four passes.
+# global_connect passes over cells that are not to be touched, so the flags
+# set here are cleared again before it runs.
+set held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} { continue }
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
+  foreach object [list $net {*}[lmap iterm [$net getITerms] {$iterm getInst}]] {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
   }
 }
 
@@ -135,6 +140,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+foreach object $held { $object setDoNotTouch 0 }
 global_connect
 
 # Nets whose pins changed, or that touch a cell that was added, resized or
