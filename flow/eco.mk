@@ -15,3 +15,6 @@ export ECO_CAP_MARGIN   = 20
 # Nets of cells within this reach (um) of a changed cell in its row are
 # rerouted too.
 export ECO_ACCESS_REACH = 0.216
+
+# Inputs are driven from this cell, as in the sign-off modes' constraints.
+export ECO_PORT_DRIVER  = BUFx4_ASAP7_75t_L

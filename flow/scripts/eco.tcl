@@ -13,11 +13,25 @@ proc note {text} {
   flush $::report
 }
 
-# Port budgets count from the built tree, as after the tree and at sign-off.
+# Parasitics extracted from the routed wires in a run of its own, because
+# extraction reorders the wires in place and the router would then find
+# every untouched net broken.
+source $::env(FLOW_DIR)/scripts/final_layer_rc.tcl
+set spef $::env(RESULTS_DIR)/5_4_extract.spef
+read_spef $spef
+
+# Port budgets count from the register nearest the mean clock arrival. It is
+# chosen here on the extracted parasitics, as sign-off chooses it; chosen on
+# none, the packer's reference was 20 ps early at FF, and its input ports
+# missed hold at sign-off by up to 18 ps.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/scripts/final_layer_rc.tcl
+
+# Sign-off's mode constraints drive every input from this cell, where the
+# flow's give the boundary's transition budget. Hold on a sharp input edge
+# is the tighter case.
+set_driving_cell -lib_cell $::env(ECO_PORT_DRIVER) -pin Y [all_inputs]
 
 # Hold repair may use the delay cells, as after the tree.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
@@ -36,11 +50,6 @@ proc figures {label} {
     [llength [[ord::get_db_block] getInsts]]]
 }
 
-# Parasitics extracted from the routed wires in a run of its own, because
-# extraction reorders the wires in place and the router would then find
-# every untouched net broken.
-set spef $::env(RESULTS_DIR)/5_4_extract.spef
-read_spef $spef
 note "ECO on [[ord::get_db_block] getName], parasitics from 5_4_extract.spef (one RC corner for both timing corners)"
 figures before
 
