@@ -81,21 +81,15 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
-# Nets of the ports, and the cells on them, keep their wires. In a trial on
-# the packer the router lost a pin of a rerouted input net at the edge
-# (DRT-0206, checkConnectivity on ln_data[451]) after four passes.
-# global_connect passes over cells that are not to be touched, so the flags
-# set here are cleared again before it runs.
+# The repairs leave the port nets as they are. Their cells stay free, since
+# hold repair inserts nothing after a cell that is not to be touched, and
+# the packer's inputs kept -19.4 ps that way.
 set held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} { continue }
-  foreach object [list $net {*}[lmap iterm [$net getITerms] {$iterm getInst}]] {
-    if {![$object isDoNotTouch]} {
-      $object setDoNotTouch 1
-      lappend held $object
-    }
-  }
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} { continue }
+  $net setDoNotTouch 1
+  lappend held $net
 }
 
 # =============================================================================
@@ -149,7 +143,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-foreach object $held { $object setDoNotTouch 0 }
+foreach net $held { $net setDoNotTouch 0 }
 global_connect
 
 # Nets whose pins changed, or that touch a cell that was added, resized or
