@@ -128,6 +128,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 figures setup
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 figures hold
+source $::env(FLOW_DIR)/scripts/eco_hold_cells.tcl
+figures cells
 
 # Only new and resized cells move: the rest are locked around legalization.
 set locked {}

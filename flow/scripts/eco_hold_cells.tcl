@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# eco_hold_cells.tcl  Delay cells at the hold misses that repair left
+# -----------------------------------------------------------------------------
+
+# repair_timing -hold gave up on the packer's input paths (RSZ-0064, 8 cells
+# for 431 misses, -19.4 ps left). Each endpoint still short of the margin
+# gets a delay cell in front of it, the smallest that reaches the margin
+# while its setup slack stays at zero or more.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_floor $::env(ECO_HOLD_MARGIN)
+set block [ord::get_db_block]
+
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [$path_end pin]]
+}
+
+set inserted 0
+set short {}
+set index 0
+foreach name [lsort -unique $endpoints] {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_min] >= $hold_floor} { continue }
+  while {[$block findInst eco_hold_$index] ne "NULL"} { incr index }
+  set cell_name eco_hold_$index
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -buffer_name $cell_name \
+    -net_name ${cell_name}_net
+
+  foreach cell [lrange $delay_cells 1 end] {
+    if {[get_property $pin slack_min] >= $hold_floor} { break }
+    replace_cell $cell_name $cell
+    if {[get_property $pin slack_max] < 0} {
+      replace_cell $cell_name [lindex $delay_cells [expr {[lsearch $delay_cells $cell] - 1}]]
+      break
+    }
+  }
+  if {[get_property $pin slack_max] < 0} {
+    remove_buffers [get_cells $cell_name]
+  } else {
+    incr inserted
+  }
+  if {[get_property $pin slack_min] < $hold_floor} {
+    lappend short "$name [format %.1f [get_property $pin slack_min]]"
+  }
+}
+note "delay cells inserted at hold misses: $inserted; still short of the margin: [llength $short]"
+foreach entry [lrange $short 0 9] { note "  short: $entry" }
