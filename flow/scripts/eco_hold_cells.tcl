@@ -26,6 +26,11 @@ foreach name [lsort -unique $endpoints] {
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -buffer_name $cell_name \
     -net_name ${cell_name}_net
 
+  # The tool may number the name it was given, so the cell is found from
+  # the endpoint's new driver.
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell_name [get_full_name [get_cells -of_objects $driver]]
+
   foreach cell [lrange $delay_cells 1 end] {
     if {[get_property $pin slack_min] >= $hold_floor} { break }
     replace_cell $cell_name $cell
