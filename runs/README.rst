@@ -32,7 +32,10 @@ at their last pass when the record was written. The budgets rows are the partiti
 placed again on the new port loads and transition budget (runs/rebuild.rst,
 section 5). The derating rows are the partitions' routes from those trees with M2
 and M3 derated at global route, at their last pass when the machine was
-replaced (runs/route_time.rst, section 3).
+replaced (runs/route_time.rst, section 3). The rebuild2 rows are the rebuild from
+synthesis on the new machine (runs/route_time.rst, section 4): the lane's
+first route with its beat pins packed, stopped at its 45th pass, then its
+global and detailed route with the pins spread.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -74,6 +77,11 @@ derating           kvq_lane   5_1   -23.5    -115     -7.1       9        -     
 derating           kvq_lane   5_2   -        -        -          9        16,180 -
 derating           kvq_packer 5_1   -1.3     -5       -          0        -      -
 derating           kvq_packer 5_2   -        -        -          0        911    -
+rebuild2           kvq_packer 5_1   -1.3     -5       -          0        -      -
+rebuild2           kvq_packer 5_2   -        -        -          0        0      -
+rebuild2           kvq_lane   5_2   -        -        -          0        13     -
+rebuild2           kvq_lane   5_1   -8.2     -        -          0        -      -
+rebuild2           kvq_lane   5_2   -        -        -          0        0      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

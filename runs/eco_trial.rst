@@ -1,10 +1,10 @@
 .. ============================================================================
-.. eco_trial.rst  ECO trials on the packer's routed database
+.. eco_trial.rst  ECO runs on the packer's routed database
 .. ============================================================================
 
-==========================================
-ECO trials on the packer's routed database
-==========================================
+========================================
+ECO runs on the packer's routed database
+========================================
 
 1 First trial
 =============
@@ -98,3 +98,68 @@ die, and in this trial it broke a port net. The flow now:
 The stage has not yet completed on any level, and the "0 had wires" count
 (the repaired nets had no wires left when the script came to destroy them)
 is not explained.
+
+4 The stage in the rebuild (run rebuild2)
+========================================
+
+The ECO stage ran on the packer's rebuilt routed database (0 router
+markers) five times, each run but the last stopped by hand or by its error
+once its cause was found. The repairs take about 10 minutes; every figure
+below is from the stage's own report (5_5_eco.rpt) on 7 threads.
+
+.. table:: ECO runs on the rebuilt packer
+
+   === ============================ ============ ============ ===========================
+   Run Change                       Setup after  Hold after   Outcome
+                                    repairs      repairs
+   === ============================ ============ ============ ===========================
+   1   as committed before          -0.2 ps      -5.3 ps      reroute stopped on DRT-1231
+                                                              twice, then by hand
+   2   full route after a stop      -0.2 ps      -5.3 ps      stopped by hand in the route
+   3   setup repair keeps buffers   -2.6 ps      +1.3 ps      0 markers, -4.6 ps setup
+                                                              after; sign-off failed
+                                                              grid, IR and hold
+   4   smaller delay cells, and     +0.3 ps      +1.3 ps      stopped by hand for run 5
+       the port cells' supplies
+   5   ports timed as at sign-off   section 5    section 5    section 5
+   === ============================ ============ ============ ===========================
+
+Reroute. The incremental reroute stopped with
+``[ERROR DRT-1231] Pin g_lane[0]...quarter_data[1]$_DFF_P_/SE does not have
+access point``, on a flop that the ECO had not changed. Clearing that
+cell's nets and routing again moved the stop to
+``quarter_data[81]$_DFF_P_/SI`` in the router's third pass, and each stop
+restarts the route. After any stop, the stage now clears every signal wire
+and routes once more from the guides, as a first route does: 63 minutes and
+0 markers on the packer, against 49 minutes for its first route.
+
+Buffer removal. In runs 1 and 2 the setup repair removed 96 buffers, among them the
+hold cells behind the input buffers of ``ln_data[150]`` and others, and
+hold fell from -5.8 to -5.3 ps with the TNS from -22 to -77 ps. Hold repair
+cannot restore a cell on a net that a port's cell drives, since the stage
+holds the port nets untouched. Setup repair now keeps buffers.
+
+Delay cells. The worst setup path left after run 3 was
+``ln_data[223]`` through ``hold6072`` (HB4xp67, 124 ps at SS, driven by the
+port), with 39.8 ps of hold slack to spare at FF. Setup repair has no move
+that shrinks a delay cell, so flow/scripts/eco_delay_cells.tcl steps each
+delay cell on a failing setup path down to the smallest one that keeps the
+hold margin. On the same database it stepped 11 HB4 cells down to HB1 or
+HB2, and setup went from -2.6 to +0.3 ps with hold unchanged.
+
+Supplies. The stage holds port nets and their cells with do-not-touch flags,
+and global_connect passes over such cells, so the final database of run 3
+had 304 supply pins of 152 port and clock cells on no net. Sign-off's grid
+check failed on them, and its IR check could not count their current. The
+flags are now cleared before global_connect.
+
+Port timing. Sign-off failed hold on 126 to 225 input paths (-18.2 ps at
+SS, -16.2 ps at FF, ``ln_data[31]`` and ``ln_data[475]`` into
+``beat_data``), where the stage had read -5.8 ps. The stage chose the port
+budgets' reference register before it read the parasitics, so the
+reference stood 20 ps earlier at FF than the one that sign-off chooses on
+its own extraction, and it read the inputs with the flow's 150 ps
+transition where sign-off's mode constraints drive them from BUFx4. The
+stage now reads the parasitics first and drives the inputs as sign-off does.
+On the same database it then reads -16.8 ps at ``ln_data[475]`` at FF and
+-22.5 ps worst, before its repairs.

@@ -88,8 +88,73 @@ cut in time. Both routes were ended in their passes when the machine that
 ran them was replaced, and the partitions were rebuilt from synthesis with
 this derating in the next run (section 4).
 
-4 Status
+4 Rebuild from synthesis (run rebuild2)
+=======================================
+
+Both partitions were built again from synthesis on a new machine with an
+empty build folder, 7 threads each. The same flow took 4 to 7 minutes from
+placement to the tree and 6 (packer) and 17 minutes (lane) for global
+route, and the router's counts matched the run of section 3 pass for pass
+(10,365 and 1,338 at the packer, 16,180 at the lane), about three times
+faster.
+
+.. table:: Detailed route of the rebuild, violations after each pass
+
+   ===== ================== ==================
+   Pass  Lane               Packer
+   ===== ================== ==================
+   0     16,180 in 16 min   10,365 in 9 min
+   1     2,205 in 22 min    1,338 in 13 min
+   2     1,952 in 16 min    911 in 10 min
+   3     530 in 9 min       65 in 6 min
+   4     339 in 2 min       7 in 4 min
+   6     303                0 (stubborn tiles)
+   22    71                 -
+   45    13                 -
+   ===== ================== ==================
+
+The packer routed clean in 49 minutes. The lane fell to 13 markers by its
+35th pass and kept them through the 45th, while the stubborn-tile passes
+grew to 5 to 9 minutes each. From the 10th pass on, every marker lay in one
+10 um square at the north edge (x 20 to 30 um), among the beat pins:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:in_data[283] net:in_data[201]
+     bbox = (23.5390, 129.5460) - (23.5670, 129.5640) on Layer M2
+   violation type: Lef58EolKeepOut
+     srcs: net:in_data[104] net:in_beat[1]
+     bbox = (22.1300, 129.3600) - (22.1720, 129.3840) on Layer M4
+
+The pin placer had put the beat bus, which may use the west 60% of the
+north edge (84 um), into x 15 to 55 um, and 299 of its 548 pins within
+x 20 to 30 um, where 133 pins stood on M3 in 5 um, nearly one on every
+track. The beat pins are now spread evenly over their region on M3 and M5 in
+turn, as the stream pins already were (flow/kvq_lane/pins.tcl). The route
+was stopped and the lane placed again. Its global route then ended at
+-8.2 ps setup after repair, against -23.5 ps with the packed pins, in 7
+minutes against 17, and the detailed route reached 0 markers in 8 passes
+and 72 minutes:
+
+.. table:: Lane detailed route with the beat pins spread
+
+   ===== ============ ========
+   Pass  Violations   Time
+   ===== ============ ========
+   0     15,877       15 min
+   1     1,959        21 min
+   2     1,441        17 min
+   3     33           8 min
+   4     3            1 min
+   6     3            8 min
+   7     0            0 min
+   ===== ============ ========
+
+5 Status
 ========
 
-Cell padding where the pins are densest is the next candidate against the
-M2 pin-access markers, and has not been tried.
+Both partitions now route clean in 50 to 75 minutes on 7 threads. Pass 0
+still leaves 10,000 to 16,000 pin-access markers on M2, and its first three
+passes take most of the time. Cell padding where the pins are densest is the
+next candidate against them, and has not been tried.
