@@ -147,7 +147,7 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.sum
 SUPPLY_PIN_SEGMENT = 5.4
 
 $(BUILD)/%/views.sum: $(BUILD)/%/final.done FORCE
-	$(call checksum,flow/scripts/split_supply_pins.py)
+	$(call checksum,$(BUILD)/$*/final.sum flow/scripts/split_supply_pins.py)
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.sum
 	$(call orfs,$*) do-generate_abstract CORNERS=slow
