@@ -12,21 +12,25 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 <img src="runs/kvq_lane_routed.png" width="200" alt="Routed lane with its four tile-buffer banks">
 <img src="runs/kvq_packer_routed.png" width="60" alt="Routed packer with its four page buffer banks">
 
-**Status: not signed off.** Every level was routed to GDS and run through
-the whole sign-off in the first full pass, and each fails on listed misses
-(signoff/pending). The RTL is frozen at commit `094d0a5`, and has changed
-since only in simulation-only assertion code (commit `f4746f7`, netlists
-unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2 (1.287:1), with
-the lane at 139.536 x 129.600 um and the packer at 65.664 x 293.760 um
-(doc/plan.rst, section 6.4); the locked limits now hold these as goals.
+**Status: not signed off.** The RTL is frozen at commit `094d0a5`, and has
+changed since only in simulation-only assertion code (commit `f4746f7`,
+netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
+(1.287:1), with the lane at 139.536 x 129.600 um and the packer at
+65.664 x 293.760 um (doc/plan.rst, section 6.4); the locked limits hold
+these as goals.
 
-The figures below come from the first full pass: the partitions from the
-flow between commits `54be07f` and `1e0475a`, the top from the flow at
-commit `d4a8c32` with its detailed route cut to six passes
-(runs/top_congestion.rst, section 8). The flow has changed since then, in
-commits up to the one that last changed this file, and no level has reached
-GDS through the changed flow (runs/rebuild.rst). The last column names the
-record of each figure.
+Both partitions were rebuilt from synthesis through the changed flow in run
+rebuild2 (runs/route_time.rst, section 4). The packer reached GDS through the
+ECO stage and its whole sign-off gives 26 passing checks and one open item:
+setup misses by 4.2 ps at SS on 2 of 13,398 endpoints
+(runs/signoff_kvq_packer.txt, layout from the flow at commit `5e0bb98`). The
+lane routed with 0 markers, and its ECO stage had not finished when the
+session's runs ended, so it has no final database. The top has not been
+rebuilt. Lane and top figures below still come from the first full pass
+(partitions from the flow between commits `54be07f` and `1e0475a`, the top
+from commit `d4a8c32` with its detailed route cut to six passes,
+runs/top_congestion.rst, section 8). The last column names the record of
+each figure.
 
 ## Targets and results
 
@@ -37,19 +41,19 @@ estimates.
 
 | Target | Limit | Lane | Packer | Top | Source |
 |---|---|---|---|---|---|
-| Setup WNS, SS | >= 0 ps | -59.2 ps (sign-off, routed) | -58.1 ps (sign-off, routed) | -2.8 ps (sign-off, routed); -81.4 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
-| Hold WNS, SS and FF | >= 0 ps | -8.0 ps FF (sign-off, routed) | +5.7 ps SS, -14.9 ps FF (sign-off, routed) | -6.6 ps FF (sign-off, routed); flat -12.7 ps SS, -14.6 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
+| Setup WNS, SS | >= 0 ps | -59.2 ps (sign-off, routed) | -4.2 ps, 2 endpoints (sign-off, rebuild2) | -2.8 ps (sign-off, routed); -81.4 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
+| Hold WNS, SS and FF | >= 0 ps | -8.0 ps FF (sign-off, routed) | +1.2 ps worst of SS, TT and FF (sign-off, rebuild2) | -6.6 ps FF (sign-off, routed); flat -12.7 ps SS, -14.6 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
 | Port budgets (K/V 425, credit 470, egress 515, register 375 ps) | as stated | constrained | constrained | constrained | flow/sdc, early sign-off in CI |
 | Utilization at RTL freeze | lane 55%, packer 52% | 54.84% | 51.85% | | make check-utilization |
 | Plain channels | <= 12 um | | | 11.664 um, all four | make check-channels |
 | Outline | about 1.3:1 | 139.536 x 129.600 um | 65.664 x 293.760 um | 378.000 x 293.760 um, 1.287:1 | doc/plan.rst, section 6.4 |
-| Clock insertion | <= 595 ps | 297.5 ps (sign-off, routed) | 296 ps (sign-off, routed) | 555.0 ps SS, 325.3 ps FF, flat | runs/signoff_kvq_lane.txt, runs/flat_timing.txt |
-| Skew | <= 100 ps | 53 ps (sign-off, routed) | 54 ps (sign-off, routed) | 234.6 ps SS, 132.3 ps FF flat, with the deliberate offsets; top port registers 145 ps from the mean (sign-off) | runs/flat_timing.txt, runs/signoff_jamuna_kvq.txt |
+| Clock insertion | <= 595 ps | 297.5 ps (sign-off, routed) | 296.8 ps (sign-off, rebuild2) | 555.0 ps SS, 325.3 ps FF, flat | runs/signoff_kvq_lane.txt, runs/flat_timing.txt |
+| Skew | <= 100 ps | 53 ps (sign-off, routed) | 33.3 ps, port skew 13.4 ps (sign-off, rebuild2) | 234.6 ps SS, 132.3 ps FF flat, with the deliberate offsets; top port registers 145 ps from the mean (sign-off) | runs/flat_timing.txt, runs/signoff_jamuna_kvq.txt |
 | Tap-to-tap spread | <= 20 ps, both corners | | | 44.1 ps SS, 25.5 ps FF flat, the top's taps taken at the H-tree leaves that drive its registers (launch tap unbalanced in that build; 21.3 ps SS without it) | runs/flat_timing.txt, make handoff on the first pass |
-| Hold buffers | <= 10% of cell area | 10.41% (routed); 5.97% at 5 ps on the new budgets (tree) | 11.47% (routed); 8.17% at 5 ps on the new budgets (tree) | 8.03% (routed); block 10.39% | make check-hold-buffers, runs/hold_buffers.rst, runs/rebuild.rst |
+| Hold buffers | <= 10% of cell area | 10.41% (routed); 5.97% at 5 ps on the new budgets (tree) | 8.65% (final, rebuild2; scripts/check_hold_buffers.tcl on the packer alone) | 8.03% (routed); block 10.39% | make check-hold-buffers, runs/hold_buffers.rst, runs/rebuild.rst |
 | SLVT share | <= 32% of cells | 0% | 0% | 0% | make check-vt-mix |
 | M7 reservation | one third free | | | 33.86% (routed) | make check-m7-reservation |
-| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV), estimate | 0.353% (2.47 mV), estimate | 7.52% VDD (52.7 mV at the packer), VSS not run (grid cut), estimate; the analysis fed each partition through one node a pin shape, and with the packer's pins cut at 5.4 um the same grid gives 0.40% (runs/top_ir.rst) | runs/signoff_*.txt |
+| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV), estimate | 0.322% (2.25 mV, rebuild2), estimate | 7.52% VDD (52.7 mV at the packer), VSS not run (grid cut), estimate; the analysis fed each partition through one node a pin shape, and with the packer's pins cut at 5.4 um the same grid gives 0.40% (runs/top_ir.rst) | runs/signoff_*.txt |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 100% | 100%, 99.7% | CI (signoff coverage) |
 | Throughput | 4 elements per cycle per datapath (>= 3.98) | | | 16.000 at 4 datapaths (4.000) | bench run workload |
 | Size | plan as restated from synthesis: 43,824 / 24,736 / 11,158 cells synthesized | 42,895 placed (rebuild) | 25,947 placed | 12,869 placed | doc/plan.rst, section 1.1 |
@@ -115,36 +119,42 @@ yet proven on a routed database unless stated:
   every timing exception and its reason, and the sizes and scan chain limit
   restated from synthesis (4,500 flops a chain).
 
+Closed in run rebuild2, on routed databases:
+
+* The lane's beat pins are spread over their region of the north edge. The
+  pin placer had packed 299 of them into 10 um, where the router kept 13
+  markers after 45 passes; with them spread the lane routed to 0 markers in
+  8 passes and 72 minutes (runs/route_time.rst, section 4).
+* The ECO stage completes on the packer (runs/eco_trial.rst, section 4). It
+  times the ports as sign-off does, steps oversized delay cells down on
+  failing setup paths, puts a delay cell in front of each hold miss that
+  repair leaves, keeps only the port nets untouched, and falls back to a
+  full route from the guides if the incremental reroute stops. On the
+  packer it cleared every hold miss at sign-off, and its slew, grid, IR,
+  DRC, LVS, routing and rtl checks pass.
+* Global-route parasitics were compared with extraction on both routed
+  partitions (runs/parasitics.rst). Layer values for M3 to M5 that keep
+  setup at global route within 1.9 ps of routed are proposed there and are
+  not applied yet.
+
 Open (signoff/pending lists the misses with their figures):
 
-* No level passes sign-off, and no level has reached GDS through the
-  changed flow. The partitions' rebuild reached detailed routing (lane 2,989
-  violations after four passes, packer 19 after six) and was stopped when
-  their port budgets changed (runs/rebuild.rst). On the earlier budgets the
-  lane's route had setup at -143 ps at SS after repair at global route, on
-  input ports whose hold delay cells drive long wires.
-* The partitions' port budgets now carry the output loads that the first
-  routed top measured and a 150 ps transition at every crossing. Before,
-  the abstracts read port slack up to 130 ps better than flat timing
-  (make handoff, first pass), where a lane's output drove 46.6 fF with a
-  478 ps slew. On the new budgets both partitions were built to their
-  clock trees: setup met, hold -11.9 ps (lane) and +0.2 ps (packer), hold
-  cells 5.97% and 8.17% of cell area (runs/rebuild.rst). Neither is routed.
+* No level passes sign-off. The packer misses setup by 4.2 ps on 2
+  endpoints, where the ECO's reroute lengthened a port buffer's wire to a
+  delay cell that the ECO had added for hold; a second ECO round on the
+  rerouted database is the next step. The lane has no final database yet:
+  its ECO read -18.1 ps hold before repair, and had not finished.
 * The top is not rebuilt on new partition views, so its DRC, LVS, routing,
-  grid, IR and clock fixes are unproven. A trial top on the first pass's
-  views was placed and its tree built with the changes, and it was stopped
-  in detailed routing for lack of memory beside the partitions' routes.
-* Detailed routing takes 2 to 3 hours a level, mostly in its first four
-  passes, which rework the whole partition because the first pass leaves
-  pin-access markers on M2 everywhere (runs/route_time.rst). No change
-  against that cause has been tried.
-* Flat setup from the scan_in ports and flat hold inside the packer, the
-  hold-buffer share, and the tap latency of about 200 ps against the plan's
-  150 ps stand as in the first pass.
+  grid, IR, clock and flat-timing fixes are unproven.
+* Detailed routing still starts with 10,000 to 16,000 pin-access markers on
+  M2 (runs/route_time.rst). Cell padding has not been tried.
+* Flat setup from the scan_in ports, flat hold inside the packer, the
+  block's hold-buffer share and the tap latency of about 200 ps against the
+  plan's 150 ps stand as in the first pass.
 * `QUANT_DATAPATHS` is 4, not the planned 8, and the block has 211,190
   synthesized cells (doc/plan.rst, section 1.1).
-* No release has been made: no `make signoff` has run from a clean checkout,
-  and the design is not signed off.
+* No release has been made: no `make signoff` has run from a clean checkout
+  through every level, and the design is not signed off.
 
 ## Using the repository
 
@@ -158,6 +168,7 @@ PASS is signed off.
 | `make ci` | the test command (23 minutes from a clean clone on this 15-core machine when idle, 37 minutes beside two routing runs): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
 | `make place`, `make place-LEVEL` | synthesis to detailed placement, under build/ |
 | `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` | clock tree, routing, the ECO on the routed database, and fill, final report, GDS and layout picture |
+| flow/scripts/rc_compare.tcl | global-route parasitic estimates against the extracted SPEF of a routed level, by net, layer and endpoint (runs/parasitics.rst) |
 | flow/scripts/congestion_probe.tcl | a short global route of a stage database with its overflow report and one congestion picture a layer (runs/top_congestion.rst) |
 | `make views-LEVEL` | a partition's LEF and one Liberty view a corner (slow, fast, typical), each corner in a session of its own |
 | `make signoff` | rebuilds every level to GDS, runs `signoff run` whole at every level, then the own scripts below; outside CI |
