@@ -35,7 +35,9 @@ and M3 derated at global route, at their last pass when the machine was
 replaced (runs/route_time.rst, section 3). The rebuild2 rows are the rebuild from
 synthesis on the new machine (runs/route_time.rst, section 4): the lane's
 first route with its beat pins packed, stopped at its 45th pass, then its
-global and detailed route with the pins spread.
+global and detailed route with the pins spread. The packer's 6 row is its
+final database after the ECO stage, with the sign-off run's slack
+(runs/signoff_kvq_packer.txt).
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -82,6 +84,7 @@ rebuild2           kvq_packer 5_2   -        -        -          0        0     
 rebuild2           kvq_lane   5_2   -        -        -          0        13     -
 rebuild2           kvq_lane   5_1   -8.2     -        -          0        -      -
 rebuild2           kvq_lane   5_2   -        -        -          0        0      -
+rebuild2           kvq_packer 6     -4.2     -4.6     +1.2       0        0      5,017.7
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs
