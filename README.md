@@ -24,8 +24,8 @@ rebuild2 (runs/route_time.rst, section 4). The packer reached GDS through the
 ECO stage and its whole sign-off gives 26 passing checks and one open item:
 setup misses by 4.2 ps at SS on 2 of 13,398 endpoints
 (runs/signoff_kvq_packer.txt, layout from the flow at commit `5e0bb98`). The
-lane routed with 0 markers, and its ECO stage had not finished when the
-session's runs ended, so it has no final database. The top has not been
+lane routed with 0 markers, and its ECO stage was stopped before it finished,
+so it has no final database. The top has not been
 rebuilt. Lane and top figures below still come from the first full pass
 (partitions from the flow between commits `54be07f` and `1e0475a`, the top
 from commit `d4a8c32` with its detailed route cut to six passes,
