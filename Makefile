@@ -120,13 +120,17 @@ $(BUILD)/%/route.done: $(BUILD)/%/route.sum
 	touch $@
 
 # Repairs on the routed database with extracted parasitics. Only the nets
-# whose pins changed lose their wires, and the router keeps the rest.
+# whose pins changed lose their wires, and the router keeps the rest. The
+# second round repairs the first round's reroute on its own extraction.
 $(BUILD)/%/eco.sum: $(BUILD)/%/route.done FORCE
 	$(call checksum,$(ECO_INPUTS))
 
 $(BUILD)/%/eco.done: $(BUILD)/%/eco.sum
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	cp $(call results,$*)/5_route.odb $(call results,$*)/5_5_eco1.odb
+	cp $(call results,$*)/5_5_eco.spef $(call results,$*)/5_5_eco1.spef
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 ECO_ROUND=2
 	touch $@
 
 $(BUILD)/%/final.sum: $(BUILD)/%/eco.done FORCE

@@ -163,3 +163,53 @@ transition where sign-off's mode constraints drive them from BUFx4. The
 stage now reads the parasitics first and drives the inputs as sign-off does.
 On the same database it then reads -16.8 ps at ``ln_data[475]`` at FF and
 -22.5 ps worst, before its repairs.
+
+5 A second round, and the lane's first ECO (run rebuild2)
+=========================================================
+
+Lane, round 1. The lane's first ECO run stopped in its hold-cell step with
+``[ERROR GRT-0013] Net net7983 is not present in FastRouteCore structures
+when trying to merge with net eco_hold_0_net14305``. The step had put a
+delay cell in front of ``beat_data[123]$_DFF_P_/D`` that broke its setup,
+and ``remove_buffers`` took it out again by merging the two nets; the
+incremental global route then stopped on the merge, since ``net7983``
+(a tree-step hold cell's output to that register) lies in one routing cell
+and so has no global route. flow/scripts/eco_hold_cells.tcl now takes such
+a cell out by hand: the load goes back to the old net, and the cell and its
+net are deleted, which the global route sees as plain connection changes.
+The packer's round 1 took no cell out, so it is unchanged by this.
+
+The lane's hold misses before repair (-18.1 ps, 705 endpoints) are the
+``in_data`` to ``beat_data`` input paths. The port budget counts from the
+register that ``at_mean_arrival`` finds nearest the mean arrival at every
+corner loaded. With both corners in the ECO's session that is
+``u_tile_buffer.read_words[53]``, behind the tile buffer's clock gate,
+which is 41.5 ps later than ``beat_data[462]`` at SS and 33.2 ps earlier at
+FF (342 against 300 ps, 163 against 196 ps). The gated and ungated
+registers scale differently between the corners, so the ECO's single
+reference takes the worse side at both corners: the setup window at SS and
+the hold window at FF each lose about 35 ps against a reference chosen at
+one corner, as sign-off chooses it. The ECO is therefore conservative on
+these paths. Hold repair inserted 13 cells and the hold-cell step 406,
+leaving 21 endpoints short of the 5 ps margin (-2.9 ps worst) where a
+larger delay cell breaks setup.
+
+Round 2. On the packer, the ECO's repairs before the reroute read setup
++4.4 ps, and its reroute gave -4.3 ps (sign-off -4.2 ps): the repairs rest
+on global-route estimates of the nets that they change. The stage now runs
+a second round on round 1's rerouted database and its extraction
+(``ECO_ROUND=2``), unless that database misses neither setup nor hold.
+Three runs on the packer found what round 2 needs:
+
+1. Started from the guides that round 1 left in the database, and again
+   from a fresh global route, repair_design stopped with
+   ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'stage_data\[81\]$_DFF_P_/QN' and net '_06258_' ... found route to 1
+   pins, expected 2``, on a net that round 1 had not touched.
+2. With placement estimates and no global route started, the setup
+   repair's first resize crashed in the global router's callback
+   (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``).
+3. Round 2 now runs a fresh global route, starts the incremental one, and
+   estimates the nets that it changes from placement. The repairs then
+   read setup +5.3 ps and hold +5.0 ps, with 48 cells added, resized or
+   moved and 263 nets to reroute.

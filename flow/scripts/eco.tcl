@@ -2,10 +2,25 @@
 # eco.tcl  Timing and electrical ECO on the routed database
 # -----------------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# Round 1 repairs the routed database on the parasitics that eco_extract.tcl
+# wrote. The repairs of round 1 rest on global-route estimates of the nets
+# that they changed, and on the packer those read 8.7 ps better than the
+# rerouted wires (setup +4.4 ps before the reroute, -4.3 ps after). Round 2
+# therefore repairs round 1's rerouted database on round 1's own extraction.
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set input_odb  5_3_fillcell.odb
+  set input_spef 5_4_extract.spef
+} else {
+  set input_odb  5_5_eco[expr {$round - 1}].odb
+  set input_spef 5_5_eco[expr {$round - 1}].spef
+}
 
-set report_file $::env(REPORTS_DIR)/5_5_eco.rpt
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $input_odb 5_route.sdc
+
+set stem 5_5_eco[expr {$round == 1 ? "" : $round}]
+set report_file $::env(REPORTS_DIR)/$stem.rpt
 set report [open $report_file w]
 proc note {text} {
   puts $text
@@ -17,7 +32,7 @@ proc note {text} {
 # extraction reorders the wires in place and the router would then find
 # every untouched net broken.
 source $::env(FLOW_DIR)/scripts/final_layer_rc.tcl
-set spef $::env(RESULTS_DIR)/5_4_extract.spef
+set spef $::env(RESULTS_DIR)/$input_spef
 read_spef $spef
 
 # Port budgets count from the register nearest the mean clock arrival. It is
@@ -50,8 +65,19 @@ proc figures {label} {
     [llength [[ord::get_db_block] getInsts]]]
 }
 
-note "ECO on [[ord::get_db_block] getName], parasitics from 5_4_extract.spef (one RC corner for both timing corners)"
+note "ECO round $round on [[ord::get_db_block] getName], $input_odb with parasitics from $input_spef (one RC corner for both timing corners)"
 figures before
+
+# A later round has work only where the reroute left a miss. On the packer,
+# the stage's figures on its own extraction came within 1.1 ps of sign-off's
+# (setup -4.3 against -4.2 ps, hold +0.1 against +1.2 ps).
+if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  file copy -force $::env(RESULTS_DIR)/$input_odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $spef $::env(RESULTS_DIR)/5_5_eco.spef
+  note "no setup or hold miss after the last reroute, so no further round"
+  close $report
+  exit
+}
 
 # =============================================================================
 # Snapshot
@@ -103,9 +129,23 @@ foreach bterm [$block getBTerms] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental -allow_congestion
-grt::set_allow_congestion 1
-estimate_parasitics -global_routing
+if {$round == 1} {
+  global_route -start_incremental -allow_congestion
+  grt::set_allow_congestion 1
+  estimate_parasitics -global_routing
+} else {
+  # On round 1's rerouted database, repair_design stopped on the global
+  # route's tree of an untouched net (RSZ-0074 at the packer's
+  # stage_data[81]/QN, found route to 1 of 2 pins), from the database's
+  # guides and from a fresh global route alike. Round 2 therefore estimates
+  # the nets that it changes from placement. The global route still runs
+  # first, fresh, since its callbacks crash the first resize when it has
+  # not been started.
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${stem}_grt_congestion.rpt
+  global_route -start_incremental -allow_congestion
+  grt::set_allow_congestion 1
+  estimate_parasitics -placement
+}
 read_spef $spef
 figures reread
 
@@ -213,18 +253,19 @@ note "cells added, resized or moved: $changed_insts; nets rerouted: [array size 
 
 # Nothing changed: the routed database stands as it was.
 if {$changed_insts == 0 && [array size rerouted] == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/$input_odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $spef $::env(RESULTS_DIR)/5_5_eco.spef
   note "no change, so no reroute"
   close $report
   exit
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 
 # =============================================================================
 # Reroute
 # =============================================================================
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 
 # On a routed block the router can stop with DRT-1231 on a pin of an

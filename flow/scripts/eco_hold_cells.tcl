@@ -10,6 +10,25 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 set hold_floor $::env(ECO_HOLD_MARGIN)
 set block [ord::get_db_block]
 
+# A cell that would break setup is taken out again by hand. remove_buffers
+# merges the two nets, and the incremental global route stops on the merge
+# when the net before the cell lies in one routing cell (GRT-0013 on the
+# lane, at a tree-step hold cell's net). Here the load goes back to the old
+# net, and the cell and its net are deleted, which the global route sees as
+# plain connection changes.
+proc take_out_delay_cell {cell_name load_name} {
+  set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set load_iterm [sta::sta_to_db_pin [get_pins $load_name]]
+  $load_iterm disconnect
+  $load_iterm connect $in_net
+  odb::dbInst_destroy $inst
+  if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+    odb::dbNet_destroy $out_net
+  }
+}
+
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1] {
   lappend endpoints [get_full_name [$path_end pin]]
@@ -40,7 +59,8 @@ foreach name [lsort -unique $endpoints] {
     }
   }
   if {[get_property $pin slack_max] < 0} {
-    remove_buffers [get_cells $cell_name]
+    take_out_delay_cell $cell_name $name
+    set pin [get_pins $name]
   } else {
     incr inserted
   }
