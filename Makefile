@@ -127,11 +127,22 @@ $(BUILD)/%/eco.sum: $(BUILD)/%/route.done FORCE
 
 $(BUILD)/%/eco.done: $(BUILD)/%/eco.sum
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(call eco_round,$*,1)
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_5_eco1.odb
 	cp $(call results,$*)/5_5_eco.spef $(call results,$*)/5_5_eco1.spef
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco2 ECO_ROUND=2
+	$(call eco_round,$*,2)
 	touch $@
+
+# One round: the repairs, then the reroute in a session of its own when the
+# repairs changed anything. A stopped incremental reroute is followed by a
+# full route from the guides.
+define eco_round
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco$(2) ECO_ROUND=$(2)
+	if [ -f $(call results,$(1))/5_5_eco_placed.odb ]; then \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco$(2)_route ECO_ROUND=$(2) || \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco$(2)_full ECO_ROUND=$(2) ECO_CLEAR_WIRES=1; \
+	fi
+endef
 
 $(BUILD)/%/final.sum: $(BUILD)/%/eco.done FORCE
 	$(call checksum,$(FINAL_INPUTS))

@@ -209,7 +209,39 @@ Three runs on the packer found what round 2 needs:
 2. With placement estimates and no global route started, the setup
    repair's first resize crashed in the global router's callback
    (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``).
-3. Round 2 now runs a fresh global route, starts the incremental one, and
-   estimates the nets that it changes from placement. The repairs then
-   read setup +5.3 ps and hold +5.0 ps, with 48 cells added, resized or
-   moved and 263 nets to reroute.
+3. With a fresh global route and placement estimates, the repairs read
+   setup +5.3 ps and hold +5.0 ps, with 48 cells added, resized or moved
+   and 263 nets to reroute. The incremental reroute's first pass ended at
+   1,038 markers, and the second stopped after 15 minutes with
+   ``[ERROR DRT-1231] Pin g_lane[3]...quarter_data[2]$_DFF_P_/SI does not
+   have access point``, on a flop 20.4 um from the nearest changed cell.
+   The full route from the guides that followed in the same session kept
+   1,038 markers from its 11th to its 64th pass, mostly shorts and spacing
+   on M2 to M4 among the input pins at the west edge (x 0 to 30 um,
+   y 100 to 200 um), and the stage wrote that database. Its figures on
+   its own extraction were setup +4.2 ps and hold +1.2 ps.
+4. Started from the database's guides instead of a fresh global route,
+   with placement estimates, round 2 made the same repairs, and its
+   incremental reroute again ended its first pass at 1,038 markers and
+   stopped on the same pin after 16 minutes. It was stopped by hand in the
+   full route that followed.
+
+Stalled full route. The lane's round 1 (new hold-cell step, 665 cells
+added, resized or moved, 3,661 nets to reroute) met the same two things: its
+incremental reroute stopped after 37 minutes with ``[ERROR DRT-1231] Pin
+u_tile_buffer.read_words[188]$_DFF_P_/D does not have access point``, and
+the full route from the guides that followed in the same session went
+17,106, 2,914, 2,381, 1,023, then 997 markers from the 4th to the 64th
+pass. Both levels' first routes from the same kind of guides, each in a
+session of its own, had reached 0. The reroute therefore now runs in a
+session of its own (flow/scripts/eco_route.tcl), on the database that the
+repairs wrote, and an incremental reroute that stops is followed by a full
+route from the guides in another fresh session. The lane routes in full
+from the start (``ECO_REROUTE_kvq_lane = full`` in flow/eco.mk), since its
+incremental attempt cost 37 minutes before it stopped.
+
+Both stalled databases were discarded. A note on the runs themselves: an
+OpenROAD session reads its script file again at the end of what it first
+read, so a script that is edited while a run uses it gets its new tail
+executed; the lane's stalled run started a further route that way and was
+stopped by hand.

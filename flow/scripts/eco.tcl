@@ -18,52 +18,14 @@ if {$round == 1} {
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input_odb 5_route.sdc
+# The reroute session runs only on a database that this round wrote.
+file delete -force $::env(RESULTS_DIR)/5_5_eco_placed.odb
 
-set stem 5_5_eco[expr {$round == 1 ? "" : $round}]
-set report_file $::env(REPORTS_DIR)/$stem.rpt
-set report [open $report_file w]
-proc note {text} {
-  puts $text
-  puts $::report $text
-  flush $::report
-}
-
-# Parasitics extracted from the routed wires in a run of its own, because
-# extraction reorders the wires in place and the router would then find
-# every untouched net broken.
-source $::env(FLOW_DIR)/scripts/final_layer_rc.tcl
-set spef $::env(RESULTS_DIR)/$input_spef
-read_spef $spef
-
-# Port budgets count from the register nearest the mean clock arrival. It is
-# chosen here on the extracted parasitics, as sign-off chooses it; chosen on
-# none, the packer's reference was 20 ps early at FF, and its input ports
-# missed hold at sign-off by up to 18 ps.
-set ::clock_tree_built 1
-source $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-
-# Sign-off's mode constraints drive every input from this cell, where the
-# flow's give the boundary's transition budget. Hold on a sharp input edge
-# is the tighter case.
-set_driving_cell -lib_cell $::env(ECO_PORT_DRIVER) -pin Y [all_inputs]
+set report_mode w
+source $::env(FLOW_DIR)/scripts/eco_timing.tcl
 
 # Hold repair may use the delay cells, as after the tree.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-
-# =============================================================================
-# Figures
-# =============================================================================
-proc figures {label} {
-  set setup_wns [expr {[sta::worst_slack_cmd max] * 1.0}]
-  set hold_wns  [expr {[sta::worst_slack_cmd min] * 1.0}]
-  set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1.0}]
-  set hold_tns  [expr {[sta::total_negative_slack_cmd min] * 1.0}]
-  note [format "%-8s setup WNS %8.1f ps TNS %10.1f ps | hold WNS %7.1f ps TNS %9.1f ps | slew pins %d | cells %d" \
-    $label [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] \
-    [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns] [sta::max_slew_violation_count] \
-    [llength [[ord::get_db_block] getInsts]]]
-}
 
 note "ECO round $round on [[ord::get_db_block] getName], $input_odb with parasitics from $input_spef (one RC corner for both timing corners)"
 figures before
@@ -137,11 +99,11 @@ if {$round == 1} {
   # On round 1's rerouted database, repair_design stopped on the global
   # route's tree of an untouched net (RSZ-0074 at the packer's
   # stage_data[81]/QN, found route to 1 of 2 pins), from the database's
-  # guides and from a fresh global route alike. Round 2 therefore estimates
-  # the nets that it changes from placement. The global route still runs
-  # first, fresh, since its callbacks crash the first resize when it has
-  # not been started.
-  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${stem}_grt_congestion.rpt
+  # guides and from a fresh global route alike, so round 2 estimates the
+  # nets that it changes from placement. The incremental global route still
+  # starts, from the database's guides, since its callbacks crash the first
+  # resize when it has not. A fresh global route is not used: the full
+  # route from its guides kept 1,038 markers on the packer after 64 passes.
   global_route -start_incremental -allow_congestion
   grt::set_allow_congestion 1
   estimate_parasitics -placement
@@ -263,25 +225,16 @@ if {$changed_insts == 0 && [array size rerouted] == 0} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
 
 # =============================================================================
-# Reroute
+# Hand-off to the reroute
 # =============================================================================
-set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-
-# On a routed block the router can stop with DRT-1231 on a pin of an
-# untouched net that it rips up, because that pin kept no access point, or
-# lose a pin of a port net (DRT-0206). Clearing the named cell's nets only
-# moved the error to another pin on the packer, so after any stop every
-# signal wire is cleared and the route runs once more from the guides, as a
-# first route does.
-set start [clock seconds]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set log_text [utl::teeStringEnd]
-if {$failed} {
-  set cause $message
-  regexp {\[ERROR (DRT-\d+)\] ([^\n]*)} $log_text -> code cause
-  note "reroute stopped after [expr {([clock seconds] - $start) / 60}] min: $cause"
+# The reroute runs in a session of its own (eco_route.tcl). In this session,
+# after an incremental route had stopped on DRT-1231, the full route from the
+# guides stalled: the lane kept 997 markers from its 4th to its 64th pass and
+# the packer 1,038 up to its 64th, where the levels' first routes from the
+# guides, each in a session of its own, had reached 0. A level that routes
+# in full (ECO_REROUTE = full) loses every signal wire here and keeps the
+# guides.
+if {$::env(ECO_REROUTE) eq "full"} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
@@ -291,28 +244,7 @@ if {$failed} {
       incr cleared
     }
   }
-  note "every signal wire cleared ($cleared nets), full route from the guides"
-  set start [clock seconds]
-  detailed_route {*}$route_args
+  note "every signal wire cleared ($cleared nets) for a full route from the guides"
 }
-note "reroute: [expr {([clock seconds] - $start) / 60}] min"
-
-set violations [detailed_route_num_drvs]
-if {![design_is_routed]} {
-  note "FAIL: nets are left open after the reroute"
-  close $report
-  error "ECO reroute left open nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-note "router violations after the reroute: $violations"
-
-# Figures on the new wires, once the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco.spef
-read_spef $::env(RESULTS_DIR)/5_5_eco.spef
-figures after
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_placed.odb
 close $report
