@@ -240,6 +240,16 @@ route from the guides in another fresh session. The lane routes in full
 from the start (``ECO_REROUTE_kvq_lane = full`` in flow/eco.mk), since its
 incremental attempt cost 37 minutes before it stopped.
 
+In that form round 2 ran on the packer: the same repairs (setup +5.3 ps,
+hold +5.0 ps before the reroute; 38 cells added, 32 of them by hold repair
+and 6 by the hold-cell step, and 10 resized or moved), then a full route from the guides in a fresh session, which went
+10,398, 1,506, 1,097, 64, 18, 11, 11 and 0 markers in 55 minutes (6
+threads, beside the lane's route on 8). On its own extraction the stage
+then read setup +3.6 ps and hold +1.2 ps, against -4.3 and +0.1 ps after
+round 1. The packer's round 1 database is the one of section 4 (the
+stage's scripts then differed only in the report's wording and the
+hold-cell step's way of taking a cell out, which that run did not use).
+
 Both stalled databases were discarded. A note on the runs themselves: an
 OpenROAD session reads its script file again at the end of what it first
 read, so a script that is edited while a run uses it gets its new tail

@@ -102,3 +102,18 @@ routed database of the 15 ps margin.
 The 15 ps column gives the timing of the packer's global route in
 runs/routing.rst, section 3, with no repair at that stage, and the hold
 cells of its routed database.
+
+5 The ECO's delay cells
+=======================
+
+scripts/check_hold_buffers.tcl counted the cells that hold repair names
+(``hold`` and a number), and not the delay cells of the ECO stage's
+hold-cell step (``eco_hold_`` and a number). Counted with them, the packer
+of run rebuild2 held 8.71% of its cell area before and 9.09% after (4,618
+cells, 456.7 of 5,021.2 um2, final database of the second ECO round,
+runs/eco_trial.rst, section 5); the 8.65% given for that run's first ECO
+round left its 246 delay cells out. The lane holds 7.48% after its first
+ECO round (5,741 cells, 552.2 of 7,383.4 um2). The check now counts both
+names, and ``make checks-fault`` has a case whose added cells carry only
+the ECO's names (tests/cases/checks/hold_heavy_eco_lane.tcl): on the lane's
+first-round database it reads 20.42% and fails.

@@ -39,15 +39,15 @@ kvq_packer,bench_datapaths,4
 kvq_packer,bench_elements_per_cycle,16
 kvq_packer,bench_elements_per_cycle_after_pause,16
 kvq_packer,bench_elements_per_cycle_burst,16
-kvq_packer,cell_area_um2,5017.66
+kvq_packer,cell_area_um2,5021.22
 kvq_packer,core_area_um2,18902.4
 kvq_packer,die_area_um2,19289.5
 kvq_packer,excepted_endpoints,0
 kvq_packer,exceptions,2
-kvq_packer,hold_slack_ns,0.001232
+kvq_packer,hold_slack_ns,0.002834
 kvq_packer,period_ns,0.943
-kvq_packer,power_mw,43.6427
-kvq_packer,setup_slack_ns,-0.00421
+kvq_packer,power_mw,43.6454
+kvq_packer,setup_slack_ns,0.004966
 kvq_packer,synth_cells,24732
 kvq_packer,timed_endpoints,27870
-kvq_packer,wire_length_um,304726
+kvq_packer,wire_length_um,304505

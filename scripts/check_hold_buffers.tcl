@@ -7,10 +7,11 @@ source [file join [file dirname [info script]] layout_checks.tcl]
 set limit_pct 10.0
 
 # Hold repair (repair_timing -hold) names each buffer that it inserts hold
-# followed by a number. Cell area leaves out macros, partitions and
-# physical-only cells.
+# followed by a number, and the ECO stage's hold-cell step names its delay
+# cells eco_hold_ and a number (flow/scripts/eco_hold_cells.tcl). Cell area
+# leaves out macros, partitions and physical-only cells.
 proc hold_buffer {inst} {
-  regexp {(^|/)hold\d+$} [$inst getName]
+  regexp {(^|/)(hold|eco_hold_)\d+$} [$inst getName]
 }
 
 set levels {kvq_lane kvq_packer jamuna_kvq}
