@@ -37,7 +37,11 @@ synthesis on the new machine (runs/route_time.rst, section 4): the lane's
 first route with its beat pins packed, stopped at its 45th pass, then its
 global and detailed route with the pins spread. The packer's 6 row is its
 final database after the ECO stage, with the sign-off run's slack
-(runs/signoff_kvq_packer.txt).
+(runs/signoff_kvq_packer.txt). The eco_rounds rows are the ECO stage's
+rounds (runs/eco_trial.rst, section 5): the 5_5 rows give the stage's own
+figures on its extraction after each round's reroute (round 1, then round
+2), with the router's count, and the 6 rows the final database with the
+sign-off run's slack and hold.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -85,6 +89,9 @@ rebuild2           kvq_lane   5_2   -        -        -          0        13    
 rebuild2           kvq_lane   5_1   -8.2     -        -          0        -      -
 rebuild2           kvq_lane   5_2   -        -        -          0        0      -
 rebuild2           kvq_packer 6     -4.2     -4.6     +1.2       0        0      5,017.7
+eco_rounds         kvq_packer 5_5   +3.6     0        +1.2       -        0      -
+eco_rounds         kvq_packer 6     +5.0     0        +2.8       -        0      5,021.2
+eco_rounds         kvq_lane   5_5   -18.8    -388     +1.5       -        0      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs
@@ -101,6 +108,8 @@ lane mutants       no run: the Yosys reading lost codes            synthesis_rea
 lane mutants       28 of 30 and 19 of 20 caught                    synthesis_read.rst
 packer mutants     24 of 30 caught, then 26 of 30 with new tests   mutants below
 top mutants        30 of 30 and 19 of 20 caught                    mutants below
+packer scan flush  final netlist of eco_rounds: 2 chains, 6,407      make scan-flush-kvq_packer
+                   flops, both seeds pass                          SIM_STAGE=6_final
 ================== =============================================== ===================================
 
 The packer's survivors led to three new kinds of stimulus in the bench: a
