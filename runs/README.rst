@@ -92,6 +92,8 @@ rebuild2           kvq_packer 6     -4.2     -4.6     +1.2       0        0     
 eco_rounds         kvq_packer 5_5   +3.6     0        +1.2       -        0      -
 eco_rounds         kvq_packer 6     +5.0     0        +2.8       -        0      5,021.2
 eco_rounds         kvq_lane   5_5   -18.8    -388     +1.5       -        0      -
+eco_rounds         kvq_lane   5_5   -11.6    -36      +2.5       -        0      -
+eco_rounds         kvq_lane   6     -11.6    -37      +3.0       -        0      7,396.1
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs
@@ -109,6 +111,8 @@ lane mutants       28 of 30 and 19 of 20 caught                    synthesis_rea
 packer mutants     24 of 30 caught, then 26 of 30 with new tests   mutants below
 top mutants        30 of 30 and 19 of 20 caught                    mutants below
 packer scan flush  final netlist of eco_rounds: 2 chains, 6,407      make scan-flush-kvq_packer
+                   flops, both seeds pass                          SIM_STAGE=6_final
+lane scan flush    final netlist of eco_rounds: 2 chains, 8,699      make scan-flush-kvq_lane
                    flops, both seeds pass                          SIM_STAGE=6_final
 ================== =============================================== ===================================
 

@@ -250,6 +250,30 @@ round 1. The packer's round 1 database is the one of section 4 (the
 stage's scripts then differed only in the report's wording and the
 hold-cell step's way of taking a cell out, which that run did not use).
 
+The lane ran both rounds in that form, each with a full route from the
+guides in a fresh session (8 threads):
+
+.. table:: The lane's ECO rounds (stage's figures on its own extraction)
+
+   ===== ============================ ================= ================= ==============================
+   Round Repairs                      Before reroute    After reroute     Router markers by pass
+   ===== ============================ ================= ================= ==============================
+   1     665 cells added, resized or  setup +0.3 ps,    setup -18.8 ps    16,109, 1,917, 1,384, 26, 4,
+         moved; 21 hold endpoints     hold -2.9 ps      (TNS -388 ps),    4, 0 in 67 min
+         short of the margin                            hold +1.5 ps
+   2     226 cells added, resized or  setup 0.0 ps,     setup -11.6 ps    16,191, 1,958, 1,461, 31, 2,
+         moved; 19 hold endpoints     hold -3.6 ps      (TNS -36 ps),     2, 0 in 63 min
+         short of the margin                            hold +2.5 ps
+   ===== ============================ ================= ================= ==============================
+
+A full route changes every net's wires, so the timing that the repairs
+reached before the reroute does not carry over: on the lane it moved by up
+to 19 ps in each round. The hold endpoints that stay short are the
+``in_data`` to ``beat_data`` input paths above, where a larger delay cell
+breaks setup in the ECO's view; in round 2 some of them read below their
+earlier slack once a cell had been taken out again, since the restored net
+is then estimated from placement until it is rerouted.
+
 Both stalled databases were discarded. A note on the runs themselves: an
 OpenROAD session reads its script file again at the end of what it first
 read, so a script that is edited while a run uses it gets its new tail

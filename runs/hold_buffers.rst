@@ -113,7 +113,8 @@ of run rebuild2 held 8.71% of its cell area before and 9.09% after (4,618
 cells, 456.7 of 5,021.2 um2, final database of the second ECO round,
 runs/eco_trial.rst, section 5); the 8.65% given for that run's first ECO
 round left its 246 delay cells out. The lane holds 7.48% after its first
-ECO round (5,741 cells, 552.2 of 7,383.4 um2). The check now counts both
+ECO round (5,741 cells, 552.2 of 7,383.4 um2) and 7.63% in its final
+database after the second (5,894 cells, 564.2 of 7,396.1 um2). The check now counts both
 names, and ``make checks-fault`` has a case whose added cells carry only
 the ECO's names (tests/cases/checks/hold_heavy_eco_lane.tcl): on the lane's
 first-round database it reads 20.42% and fails.

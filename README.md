@@ -20,17 +20,17 @@ netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
 these as goals.
 
 Both partitions were rebuilt from synthesis through the changed flow in run
-rebuild2 (runs/route_time.rst, section 4). The packer reached GDS through the
-ECO stage and its whole sign-off gives 26 passing checks and one open item:
-setup misses by 4.2 ps at SS on 2 of 13,398 endpoints
-(runs/signoff_kvq_packer.txt, layout from the flow at commit `5e0bb98`). The
-lane routed with 0 markers, and its ECO stage was stopped before it finished,
-so it has no final database. The top has not been
-rebuilt. Lane and top figures below still come from the first full pass
-(partitions from the flow between commits `54be07f` and `1e0475a`, the top
-from commit `d4a8c32` with its detailed route cut to six passes,
-runs/top_congestion.rst, section 8). The last column names the record of
-each figure.
+rebuild2 (runs/route_time.rst, section 4), and went through the ECO stage's
+two rounds in run eco_rounds (runs/eco_trial.rst, section 5). **The packer
+gives SIGNOFF PASS**: all 28 checks pass, with setup +5.0 ps and hold
++2.8 ps at the worst corner and mode (runs/signoff_kvq_packer.txt, layout
+from the flow at commit `721485b`). The lane passes 27 of its 28 checks, its RTL comparison,
+routing and slew among them, and misses setup by 11.6 ps at SS on 11 of
+17,955 endpoints (runs/signoff_kvq_lane.txt, same flow commit). The top has not been
+rebuilt. Top figures below still come from the first full pass (partitions from the flow between commits
+`54be07f` and `1e0475a`, the top from commit `d4a8c32` with its detailed
+route cut to six passes, runs/top_congestion.rst, section 8). The last
+column names the record of each figure.
 
 ## Targets and results
 
@@ -41,19 +41,19 @@ estimates.
 
 | Target | Limit | Lane | Packer | Top | Source |
 |---|---|---|---|---|---|
-| Setup WNS, SS | >= 0 ps | -59.2 ps (sign-off, routed) | -4.2 ps, 2 endpoints (sign-off, rebuild2) | -2.8 ps (sign-off, routed); -81.4 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
-| Hold WNS, SS and FF | >= 0 ps | -8.0 ps FF (sign-off, routed) | +1.2 ps worst of SS, TT and FF (sign-off, rebuild2) | -6.6 ps FF (sign-off, routed); flat -12.7 ps SS, -14.6 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
+| Setup WNS, SS | >= 0 ps | -11.6 ps, 11 endpoints (sign-off, eco_rounds) | +5.0 ps (sign-off, eco_rounds) | -2.8 ps (sign-off, routed); -81.4 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
+| Hold WNS, SS and FF | >= 0 ps | +3.0 ps worst of SS, TT and FF (sign-off, eco_rounds) | +2.8 ps worst of SS, TT and FF (sign-off, eco_rounds) | -6.6 ps FF (sign-off, routed); flat -12.7 ps SS, -14.6 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
 | Port budgets (K/V 425, credit 470, egress 515, register 375 ps) | as stated | constrained | constrained | constrained | flow/sdc, early sign-off in CI |
 | Utilization at RTL freeze | lane 55%, packer 52% | 54.84% | 51.85% | | make check-utilization |
 | Plain channels | <= 12 um | | | 11.664 um, all four | make check-channels |
 | Outline | about 1.3:1 | 139.536 x 129.600 um | 65.664 x 293.760 um | 378.000 x 293.760 um, 1.287:1 | doc/plan.rst, section 6.4 |
-| Clock insertion | <= 595 ps | 297.5 ps (sign-off, routed) | 296.8 ps (sign-off, rebuild2) | 555.0 ps SS, 325.3 ps FF, flat | runs/signoff_kvq_lane.txt, runs/flat_timing.txt |
-| Skew | <= 100 ps | 53 ps (sign-off, routed) | 33.3 ps, port skew 13.4 ps (sign-off, rebuild2) | 234.6 ps SS, 132.3 ps FF flat, with the deliberate offsets; top port registers 145 ps from the mean (sign-off) | runs/flat_timing.txt, runs/signoff_jamuna_kvq.txt |
+| Clock insertion | <= 595 ps | 317.9 ps (sign-off, eco_rounds) | 298.4 ps (sign-off, eco_rounds) | 555.0 ps SS, 325.3 ps FF, flat | runs/signoff_kvq_lane.txt, runs/flat_timing.txt |
+| Skew | <= 100 ps | 64.5 ps, port skew 38.5 ps (sign-off, eco_rounds) | 32.9 ps, port skew 13.4 ps (sign-off, eco_rounds) | 234.6 ps SS, 132.3 ps FF flat, with the deliberate offsets; top port registers 145 ps from the mean (sign-off) | runs/flat_timing.txt, runs/signoff_jamuna_kvq.txt |
 | Tap-to-tap spread | <= 20 ps, both corners | | | 44.1 ps SS, 25.5 ps FF flat, the top's taps taken at the H-tree leaves that drive its registers (launch tap unbalanced in that build; 21.3 ps SS without it) | runs/flat_timing.txt, make handoff on the first pass |
-| Hold buffers | <= 10% of cell area | 10.41% (routed); 5.97% at 5 ps on the new budgets (tree) | 8.65% (final, rebuild2; scripts/check_hold_buffers.tcl on the packer alone) | 8.03% (routed); block 10.39% | make check-hold-buffers, runs/hold_buffers.rst, runs/rebuild.rst |
+| Hold buffers | <= 10% of cell area | 7.63% (final, eco_rounds, the ECO's delay cells counted) | 9.09% (final, eco_rounds, the ECO's delay cells counted; scripts/check_hold_buffers.tcl on the packer alone) | 8.03% (routed); block 10.39% | make check-hold-buffers, runs/hold_buffers.rst, runs/rebuild.rst |
 | SLVT share | <= 32% of cells | 0% | 0% | 0% | make check-vt-mix |
 | M7 reservation | one third free | | | 33.86% (routed) | make check-m7-reservation |
-| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV), estimate | 0.322% (2.25 mV, rebuild2), estimate | 7.52% VDD (52.7 mV at the packer), VSS not run (grid cut), estimate; the analysis fed each partition through one node a pin shape, and with the packer's pins cut at 5.4 um the same grid gives 0.40% (runs/top_ir.rst) | runs/signoff_*.txt |
+| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV on VDD, eco_rounds), estimate | 0.322% (2.25 mV on VSS, eco_rounds), estimate | 7.52% VDD (52.7 mV at the packer), VSS not run (grid cut), estimate; the analysis fed each partition through one node a pin shape, and with the packer's pins cut at 5.4 um the same grid gives 0.40% (runs/top_ir.rst) | runs/signoff_*.txt |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 100% | 100%, 99.7% | CI (signoff coverage) |
 | Throughput | 4 elements per cycle per datapath (>= 3.98) | | | 16.000 at 4 datapaths (4.000) | bench run workload |
 | Size | plan as restated from synthesis: 43,824 / 24,736 / 11,158 cells synthesized | 42,895 placed (rebuild) | 25,947 placed | 12,869 placed | doc/plan.rst, section 1.1 |
@@ -128,22 +128,52 @@ Closed in run rebuild2, on routed databases:
 * The ECO stage completes on the packer (runs/eco_trial.rst, section 4). It
   times the ports as sign-off does, steps oversized delay cells down on
   failing setup paths, puts a delay cell in front of each hold miss that
-  repair leaves, keeps only the port nets untouched, and falls back to a
-  full route from the guides if the incremental reroute stops. On the
-  packer it cleared every hold miss at sign-off, and its slew, grid, IR,
-  DRC, LVS, routing and rtl checks pass.
+  repair leaves, and keeps only the port nets untouched. On the packer it
+  cleared every hold miss at sign-off, and its slew, grid, IR, DRC, LVS,
+  routing and rtl checks pass.
 * Global-route parasitics were compared with extraction on both routed
   partitions (runs/parasitics.rst). Layer values for M3 to M5 that keep
   setup at global route within 1.9 ps of routed are proposed there and are
   not applied yet.
 
+Closed in run eco_rounds, on routed databases:
+
+* The packer gives SIGNOFF PASS (runs/signoff_kvq_packer.txt): setup
+  +5.0 ps, hold +2.8 ps, IR 0.322%, clock latency 298.4 ps, skew 32.9 ps,
+  port skew 13.4 ps, power 43.6 mW at TT (estimate, typical-only SRAM
+  views), and hold cells 9.09% of its cell area.
+* The ECO stage runs a second round on the first round's rerouted database
+  and extraction, unless that database misses neither setup nor hold. Each
+  round's reroute runs in an OpenROAD session of its own: after a stopped
+  incremental reroute, a full route in the same session stalled at about
+  1,000 markers on both partitions, where a fresh session reaches 0. The
+  partitions route in full after their repairs, since their incremental
+  reroutes stopped on DRT-1231 at untouched flops (runs/eco_trial.rst,
+  section 5).
+* The hold-buffer check counts the ECO's delay cells too; before, it left
+  them out (runs/hold_buffers.rst, section 5).
+* The lane's RTL comparison (8,764 of 8,764 registers' next states and 588
+  of 588 macro inputs proved equal to the RTL, after the arrays were mapped
+  before synthesis), its routing (the bank spacing) and its slew
+  pass on its final database, and its hold cells are 7.63% of its cell area
+  (runs/signoff_kvq_lane.txt). Its clock latency is 317.9 ps, skew 64.5 ps,
+  IR 0.819% (estimate) and power 51.9 mW at TT (estimate).
+* The scan flush passes on both partitions' final netlists (lane 8,699
+  flops, packer 6,407 flops, two chains each).
+
 Open (signoff/pending lists the misses with their figures):
 
-* No level passes sign-off. The packer misses setup by 4.2 ps on 2
-  endpoints, where the ECO's reroute lengthened a port buffer's wire to a
-  delay cell that the ECO had added for hold; a second ECO round on the
-  rerouted database is the next step. The lane has no final database yet:
-  its ECO read -18.1 ps hold before repair, and had not finished.
+* The lane misses setup by 11.6 ps at SS on 11 endpoints, from the ingress
+  slot-read select into the half-beat registers behind their clock gate.
+  The ECO's repairs had met it before the reroute; the full route from the
+  guides that the partitions use changed every net's wires. A third round,
+  or an incremental reroute that does not stop on DRT-1231, is the next
+  step.
+* The ECO times the port budgets from one reference register for both
+  corners, where sign-off chooses one for each corner. On the lane's input
+  paths that reference is 41.5 ps late at SS and 33.2 ps early at FF
+  against the beat registers, so the ECO reads those paths about 35 ps worse
+  than sign-off and adds hold cells that sign-off would not need.
 * The top is not rebuilt on new partition views, so its DRC, LVS, routing,
   grid, IR, clock and flat-timing fixes are unproven.
 * Detailed routing still starts with 10,000 to 16,000 pin-access markers on
