@@ -274,6 +274,19 @@ breaks setup in the ECO's view; in round 2 some of them read below their
 earlier slack once a cell had been taken out again, since the restored net
 is then estimated from placement until it is rerouted.
 
+Incremental reroute in a session of its own. To learn whether DRT-1231
+comes from the session, a third round ran by hand on a copy of the lane's
+final database (``ECO_ROUND=3 ECO_REROUTE=incremental``, outside the
+stage, which has two rounds). Its repairs read setup +0.3 ps and hold
+-2.8 ps before the reroute (50 cells added, resized or moved, 299 nets to
+reroute). The incremental reroute, in a fresh session, stopped in its first
+pass with ``[ERROR DRT-1231] Pin
+u_statistics.g_maxima[13].row_entry[85]$_DFF_P_/D does not have access
+point``. The stop therefore does not come from the session, and the
+partitions keep routing in full. The full route that the stage would run
+next was not run, for lack of time, and the lane's final database is that of
+round 2.
+
 Both stalled databases were discarded. A note on the runs themselves: an
 OpenROAD session reads its script file again at the end of what it first
 read, so a script that is edited while a run uses it gets its new tail

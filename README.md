@@ -166,9 +166,10 @@ Open (signoff/pending lists the misses with their figures):
 * The lane misses setup by 11.6 ps at SS on 11 endpoints, from the ingress
   slot-read select into the half-beat registers behind their clock gate.
   The ECO's repairs had met it before the reroute; the full route from the
-  guides that the partitions use changed every net's wires. A third round,
-  or an incremental reroute that does not stop on DRT-1231, is the next
-  step.
+  guides that the partitions use changed every net's wires. An incremental
+  reroute would keep the other wires, but it stops on DRT-1231 at
+  untouched flops, in a session of its own too (runs/eco_trial.rst,
+  section 5). A third round, or the cause of DRT-1231, is the next step.
 * The ECO times the port budgets from one reference register for both
   corners, where sign-off chooses one for each corner. On the lane's input
   paths that reference is 41.5 ps late at SS and 33.2 ps early at FF
