@@ -32,7 +32,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        BUILD_DIR=$(BUILD)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-include flow/vt.mk flow/jamuna_kvq/eco.mk
+include flow/vt.mk flow/views.mk flow/jamuna_kvq/eco.mk
 
 # A stage reruns when the checksum of its inputs changes. The checksum file is
 # rewritten only then, so its date changes only when the content does.
@@ -213,27 +213,45 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.sum
 # Routed views, one timing view a session. With both corners loaded, the
 # fast view would get the slow clock-to-output. The supply pins of the LEF
 # are cut at the top's M6 strap pitch, so that the top's drop analysis feeds
-# each via under a strap from a node of its own. The views' input
-# constraints are scalars, valid at the input transition budget of the
+# each via under a strap from a node of its own.
+#
+# write_timing_model alone writes each input constraint as a scalar, without
+# the SDC's derates, at one input and one clock pin transition. The first
+# views written so read hold at the partitions' inputs up to 72 ps better
+# than flat timing at SS. flow/scripts/views_timing.tcl therefore measures
+# the derated constraints over the input and clock pin transitions of
+# flow/views.mk, and flow/scripts/lib_view_tables.py writes them into the
+# view as tables, after checking that the same measurement without derates
+# gives write_timing_model's own scalars.
+#
+# The input constraints hold up to the input transition budget of the
 # partitions' flow SDCs (150 ps), so each data input of a view gets that
 # budget as its max_transition, which the top's repairs then meet. On the
 # first rebuilt top, without it, the crossing nets reached 808 ps at the
 # packer's scan input and up to 561 ps at its lane inputs.
 SUPPLY_PIN_SEGMENT  = 5.4
 BOUNDARY_TRANSITION = 150
+VIEW_CORNERS        = slow fast typ
 
 $(BUILD)/%/views.sum: $(BUILD)/%/final.done FORCE
 	$(call checksum,$(BUILD)/$*/final.sum flow/scripts/split_supply_pins.py flow/scripts/lib_input_transition.py \
-	  flow/scripts/views_latency.tcl)
+	  flow/scripts/views_latency.tcl flow/scripts/views_timing.tcl flow/scripts/lib_view_tables.py flow/views.mk)
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.sum
-	$(call orfs,$*) ASAP7_USE_VT='LVT SLVT' do-generate_abstract CORNERS=slow
-	$(call orfs,$*) ASAP7_USE_VT='LVT SLVT' do-generate_abstract CORNERS=fast
-	$(call orfs,$*) ASAP7_USE_VT='LVT SLVT' do-generate_abstract CORNERS=typ
-	python3 flow/scripts/split_supply_pins.py $(call results,$*)/$*.lef $(SUPPLY_PIN_SEGMENT)
-	for corner in slow fast typ; do \
+	rm -rf $(BUILD)/$*/views
+	for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$*) ASAP7_USE_VT='LVT SLVT' CORNERS=$$corner VIEW_WORK=$(BUILD)/$*/views \
+	    VIEW_CLOCK_SLEWS='$(VIEW_CLOCK_SLEWS)' VIEW_DATA_SLEWS='$(VIEW_DATA_SLEWS)' \
+	    VIEW_LEF=$$([ $$corner = slow ] && echo $(call results,$*)/$*.lef) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_timing.tcl RUN_LOG_NAME_STEM=7_view_$$corner || exit 1; \
+	  python3 flow/scripts/lib_view_tables.py \
+	    --base $(foreach slew,$(VIEW_CLOCK_SLEWS),$(BUILD)/$*/views/$*_$${corner}_clk$(slew).lib) \
+	    --clock-slews $(VIEW_CLOCK_SLEWS) --data-slews $(VIEW_DATA_SLEWS) \
+	    --constraints $(BUILD)/$*/views/$*_$${corner}_constraints.tsv \
+	    --output $(call results,$*)/$*_$$corner.lib || exit 1; \
 	  python3 flow/scripts/lib_input_transition.py $(call results,$*)/$*_$$corner.lib $(BOUNDARY_TRANSITION) clk || exit 1; \
 	done
+	python3 flow/scripts/split_supply_pins.py $(call results,$*)/$*.lef $(SUPPLY_PIN_SEGMENT)
 	$(call orfs,$*) ASAP7_USE_VT='LVT SLVT' run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_latency.tcl RUN_LOG_NAME_STEM=7_latency
 	touch $@
 

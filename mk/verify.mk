@@ -5,15 +5,33 @@
 SIGNOFF_JOBS ?= 4
 OPENROAD     ?= openroad
 
-.PHONY: ci ci-bench ci-layout model-check bench-% early-% check-floorplan check-floorplan-fault
+.PHONY: ci ci-bench ci-layout model-check view-tables-check bench-% early-% check-floorplan check-floorplan-fault
 
 # =============================================================================
 # Reference model and generated files
 # =============================================================================
-model-check:
+model-check: view-tables-check
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	python3 scripts/design_json.py --check
+
+# The views stage's table writer (flow/scripts/lib_view_tables.py) on a small
+# case (tests/cases/views/tables, written by its make_case.py): the good case
+# must give the expected tables, and a calibration row 1 ps off must stop it.
+VIEW_TABLES_CASE = tests/cases/views/tables
+view-tables-check:
+	@mkdir -p $(BUILD)/view_tables
+	python3 flow/scripts/lib_view_tables.py --base $(VIEW_TABLES_CASE)/base_clk20.lib $(VIEW_TABLES_CASE)/base_clk60.lib \
+	  --clock-slews 20 60 --data-slews 10 150 --constraints $(VIEW_TABLES_CASE)/constraints.tsv \
+	  --output $(BUILD)/view_tables/good.lib
+	grep -q 'values("83.00000, 93.00000"' $(BUILD)/view_tables/good.lib
+	grep -q '"-18.00000, -28.00000");' $(BUILD)/view_tables/good.lib
+	grep -q 'values("200.00000, 210.00000", ' $(BUILD)/view_tables/good.lib
+	! python3 flow/scripts/lib_view_tables.py --base $(VIEW_TABLES_CASE)/base_clk20.lib $(VIEW_TABLES_CASE)/base_clk60.lib \
+	  --clock-slews 20 60 --data-slews 10 150 --constraints $(VIEW_TABLES_CASE)/constraints_bad.tsv \
+	  --output $(BUILD)/view_tables/bad.lib > $(BUILD)/view_tables/bad.log 2>&1
+	grep -q "calibration -21.0000 ps, 1.0000 ps apart" $(BUILD)/view_tables/bad.log
+	@echo "lib_view_tables.py gave the expected tables and refused the bad calibration"
 
 # =============================================================================
 # Sign-off groups run in CI

@@ -73,6 +73,15 @@ check_annotation
 
 read_constraints $sdc $mode $corner
 
+# Both runs compare slacks without clock reconvergence pessimism removal. A
+# pin's slack takes its required time from the worst path at the endpoint,
+# and that path's reconvergence credit may belong to another launch: on the
+# final top at FF, the flat run read hold at u_lane1/hold13766/A, the lane's
+# in_valid input buffer, 137.0 ps with it on, while the worst path through
+# that pin had 112.1 ps. Without the credit the two agree (106.7 ps), and the
+# views are compared on the same terms.
+set sta_crpr_enabled 0
+
 # The top's constraints see the SRAMs only in the flat view, so the
 # partitions' 10% derate on their typical-only timing is repeated there.
 if {$view eq "flat"} {
