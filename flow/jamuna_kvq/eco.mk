@@ -9,3 +9,16 @@
 # and -11.6 ps after its full reroute. The setup that the rounds leave goes
 # to the threshold swap (flow/vt.mk), which changes no wire.
 ECO_ROUNDS_jamuna_kvq = 2
+
+# The tree step clocks the registers that launch the lanes' in_ buses
+# LAUNCH_CLOCK_DELAY (45 ps) later than the top's other registers
+# (flow/jamuna_kvq/clock.mk), for the short crossings' hold. The ECO balances
+# them to the top's target plus this offset instead, in ps, taking out the
+# tree step's pads (flow/jamuna_kvq/eco_clock.tcl). With the partitions'
+# views written with their derated constraints over the input transition,
+# the lanes' inputs kept 33 ps of hold at FF with the offset (about 22 ps of
+# it at FF), and the offset made flat timing's register skew 118.4 ps and
+# latest register 625.1 ps at SS, against 100 and 595 ps. It also put the
+# mean of the top's registers, from which the top's port budgets count, some
+# 17 ps after the mean of all registers.
+export ECO_LAUNCH_CLOCK_DELAY = 0

@@ -38,9 +38,45 @@ foreach pin [dict values [tap_pins]] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend partition_pins $pin }
 }
 
+# The launch branch, when its registers arrive later than its target by more
+# than the window, loses every pad of the balance (the tap's pads and the groups'
+# pads, of the tree step and of earlier rounds), and the balance below pads
+# it up to the target again. The tree step builds the launch branch
+# LAUNCH_CLOCK_DELAY late; the ECO's target for it is ECO_LAUNCH_CLOCK_DELAY
+# (flow/jamuna_kvq/eco.mk).
+proc unpad_late_branch {name target} {
+  set block [ord::get_db_block]
+  set tap_net [[[$block findInst htree_${name}_tap] findITerm Y] getNet]
+  set registers [registers_below $tap_net]
+  set before [mean_arrival $registers]
+  if {$before <= $target + $::env(HTREE_TAP_WINDOW)} { return }
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[string match htree_${name}_pad_* [$inst getName]] || [string match htree_${name}_group_* [$inst getName]]} {
+      lappend pads $inst
+    }
+  }
+  if {![llength $pads]} {
+    error [format "H-tree %s: registers at %.1f ps, over the target of %.1f ps, and no pad to take out" $name $before $target]
+  }
+  # remove_buffers with no name strips every buffer, the tree's too, so it
+  # is called only with the pads found above, and each must be gone after.
+  set names {}
+  foreach inst $pads { lappend names [$inst getName] }
+  remove_buffers {*}$names
+  foreach pad $names {
+    if {[$block findInst $pad] ne "NULL"} { error "H-tree $pad: pad not removed" }
+  }
+  clock_parasitics
+  puts [format "H-tree %-6s tap: %d registers at %.1f ps against the target of %.1f ps: %d pads taken out, now %.1f ps" \
+    $name [llength $registers] $before $target [llength $pads] [mean_arrival $registers]]
+}
+
 balance_taps [tap_pins] eco0
 set latency_target [partition_register_arrival $partition_pins]
-balance_groups [dict create top $latency_target launch [expr {$latency_target + $::env(LAUNCH_CLOCK_DELAY)}]] eco
+set targets [dict create top $latency_target launch [expr {$latency_target + $::env(ECO_LAUNCH_CLOCK_DELAY)}]]
+unpad_late_branch launch [dict get $targets launch]
+balance_groups $targets eco
 balance_taps [tap_pins] eco1
 
 foreach corner {max min} {
