@@ -520,8 +520,11 @@ target, and its last line (``HANDOFF FAIL``) names the views that failed.
      - ``partitions/kvq_lane.lef``, ``kvq_lane_slow.lib``, ``_fast.lib``,
        ``_typ.lib``, and the same for ``kvq_packer``
      - LEF and Liberty of each partition, as the top was placed and timed
-       with them. Every data input carries a max_transition of 150 ps, the
-       transition budget at which the views' scalar input constraints hold.
+       with them. Each input's setup and hold constraint is a table over the
+       input's transition (10 to 150 ps) and the clock pin's (20 and 60 ps),
+       measured with the partition's derates; each clock-to-output table is
+       indexed by the clock pin's transition and the load. Every data input
+       carries a max_transition of 150 ps, the end of the tables.
      - As for the block. The SS and FF views are also read in the abstract
        timing runs below.
    * - Partition budgets
@@ -581,7 +584,12 @@ SPEF of every level, each partition's under its instance path, and repeats
 the partitions' 10% derate on the SRAMs. Both runs read the ICG view without
 the condition on its falling clock arc, as flat timing does. The slack at a
 partition input is the worst at the leaf pins that its net reaches inside the
-partition, and at an output the worst at the leaf pins outside. The 10 ps
+partition, and at an output the worst at the leaf pins outside. Both runs
+take slack without clock reconvergence pessimism removal: a pin's slack
+takes its required time from the endpoint's worst path, whose credit may
+belong to another launch, and with it the flat run read hold at a lane's
+input buffer 24.9 ps better than the worst path through that buffer (run
+record "Partition views with derated, tabled input checks", section 3). The 10 ps
 tolerance is the hold uncertainty and holds in either direction. An abstract
 that is optimistic by more hides violations from the top, and one that is
 pessimistic by more makes the top repair paths that meet timing.

@@ -1015,7 +1015,9 @@ lane 0's stream to the packer (up to about 240 um).
 
 Partition views are written one corner per session from the flow's SDC,
 which sets no driving cell. A view written with a driving cell makes the top
-read crossing hold about 25 ps better than flat timing does. The mode SDCs
+read crossing hold about 25 ps better than flat timing does. Their input
+constraints carry the partition's derates and are tables over the input and
+the clock pin transition (section 9.1). The mode SDCs
 of the partitions, which sign-off reads, set the BUFx4 driver. Each output
 group of a partition carries the largest net load that the first routed top
 put on it, rounded up, and every crossing is held to a 150 ps transition on
@@ -1253,11 +1255,21 @@ latches and clock gates keep their threshold.
 
 The views stage writes one timing view a session (slow, fast, then typical),
 since with both corners loaded the fast view would get the slow
-clock-to-output, and then cuts the LEF's supply pins (section 7.1). The
-views' input constraints are scalars that hold at the partitions' 150 ps
-input transition budget, so every data input of a view gets that budget as
-its max_transition, which the top's repairs and sign-off then meet
-(flow/scripts/lib_input_transition.py). The stage also measures each
+clock-to-output, and then cuts the LEF's supply pins (section 7.1).
+``write_timing_model`` alone writes each input's setup and hold constraint
+as one scalar, without the SDC's derates, at the SDC's 150 ps input
+transition and an ideal clock edge, and the first views so written read hold
+at the lanes' inputs up to 65 ps better than flat timing at SS (run record
+"Partition views with derated, tabled input checks"). The stage therefore
+measures each constraint with the derates in place over input transitions of
+10, 40, 80 and 150 ps and clock pin transitions of 20 and 60 ps
+(flow/scripts/views_timing.tcl, flow/views.mk), and writes them into the
+view as tables, with the clock-to-output tables indexed by the clock pin's
+transition too (flow/scripts/lib_view_tables.py). The script first checks
+that the same measurement without derates gives ``write_timing_model``'s own
+scalars within 0.01 ps. The tables end at the 150 ps budget, so every data
+input of a view gets that budget as its max_transition, which the top's
+repairs and sign-off then meet (flow/scripts/lib_input_transition.py). The stage also measures each
 partition's mean register clock latency at the slow corner on its final
 database (flow/scripts/views_latency.tcl), which the top's registers are
 balanced to (section 5.2).
