@@ -44,7 +44,14 @@ foreach pin [dict values [tap_pins]] {
 # it up to the target again. The tree step builds the launch branch
 # LAUNCH_CLOCK_DELAY late; the ECO's target for it is ECO_LAUNCH_CLOCK_DELAY
 # (flow/jamuna_kvq/eco.mk).
+#
+# Pads come out in round 1 only. In round 2 of the first run with this step,
+# on round 1's rerouted database, the launch branch came out late again and
+# taking its pads out stopped the round inside remove_buffers (GRT-0703, no
+# segment was found in the routing that connects to the pin position), so
+# later rounds pad only.
 proc unpad_late_branch {name target} {
+  if {$::round > 1} { return }
   set block [ord::get_db_block]
   set tap_net [[[$block findInst htree_${name}_tap] findITerm Y] getNet]
   set registers [registers_below $tap_net]
