@@ -32,7 +32,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        BUILD_DIR=$(BUILD)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-include flow/vt.mk flow/views.mk flow/jamuna_kvq/eco.mk
+include flow/vt.mk flow/views.mk flow/jamuna_kvq/eco.mk flow/jamuna_kvq/vt.mk
 
 # A stage reruns when the checksum of its inputs changes. The checksum file is
 # rewritten only then, so its date changes only when the content does.
@@ -60,7 +60,7 @@ CTS_INPUTS       = $(BUILD)/$*/place.sum flow/clock.mk flow/scripts/clock_util.t
 ROUTE_INPUTS     = $(BUILD)/$*/cts.sum flow/route.mk $(wildcard flow/scripts/route_*.tcl flow/$*/route_*.tcl)
 ECO_INPUTS       = $(BUILD)/$*/route.sum flow/eco.mk $(wildcard flow/scripts/eco*.tcl) \
                    $(wildcard flow/$*/eco_*.tcl flow/$*/clock_balance.tcl) $(eco_extra_$*)
-VT_INPUTS        = $(BUILD)/$*/eco.sum flow/vt.mk flow/scripts/vt_swap.tcl
+VT_INPUTS        = $(BUILD)/$*/eco.sum flow/vt.mk flow/scripts/vt_swap.tcl $(vt_extra_$*)
 FINAL_INPUTS     = $(BUILD)/$*/vt.sum flow/route.mk $(wildcard flow/scripts/final_*.tcl) $(final_extra_$*)
 
 # The lane shape depends on the packer's synthesized area, and the packer
@@ -189,12 +189,21 @@ endef
 orfs_vt = $(call orfs,$(1)) ASAP7_USE_VT='LVT SLVT' VT_SETUP_TARGET=$(VT_SETUP_TARGET) \
           VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_swap.tcl
 
+# A level with VT_CLOCK_LIMIT_<level> (the top, flow/jamuna_kvq/vt.mk) then
+# swaps the clock paths of its latest registers (flow/jamuna_kvq/vt_clock.tcl),
+# at the slow corner, and keeps the swaps only if hold at the fast corner
+# allows them.
+orfs_vt_clock = $(call orfs,$(1)) ASAP7_USE_VT='LVT SLVT' VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+          VT_CLOCK_LIMIT=$(VT_CLOCK_LIMIT_$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/vt_clock.tcl
+
 $(BUILD)/%/vt.sum: $(BUILD)/%/eco.done FORCE
 	$(call checksum,$(VT_INPUTS))
 
 $(BUILD)/%/vt.done: $(BUILD)/%/vt.sum
 	$(call orfs_vt,$*) run CORNERS=slow VT_STEP=setup RUN_LOG_NAME_STEM=5_7_vt_setup
 	$(call orfs_vt,$*) run CORNERS=fast VT_STEP=hold RUN_LOG_NAME_STEM=5_7_vt_hold
+	$(if $(VT_CLOCK_LIMIT_$*),$(call orfs_vt_clock,$*) run CORNERS=slow VT_CLOCK_STEP=swap RUN_LOG_NAME_STEM=5_7_vt_clock_swap)
+	$(if $(VT_CLOCK_LIMIT_$*),$(call orfs_vt_clock,$*) run CORNERS=fast VT_CLOCK_STEP=hold RUN_LOG_NAME_STEM=5_7_vt_clock_hold)
 	$(call orfs_vt,$*) run CORNERS=slow VT_STEP=report RUN_LOG_NAME_STEM=5_7_vt_report_slow
 	$(call orfs_vt,$*) run CORNERS=fast VT_STEP=report RUN_LOG_NAME_STEM=5_7_vt_report_fast
 	touch $@
