@@ -230,30 +230,31 @@ buffer, so the taps differ only by their wires
 tree built to a mean register latency of 275 ps, with its SRAMs clocked
 about 40 ps ahead of its registers. The top's registers are brought to the
 partitions' register arrival (each partition's tap arrival plus its mean
-register latency measured on its final database), and the launch registers
-45 ps later, which covers hold on the short crossings into the lanes. In
-run top_vt flat timing put the latest register at 625.1 ps at SS, over the
-595 ps insertion limit (runs/flat_timing.txt; signoff/pending).
+register latency measured on its final database). The tree step clocks the
+launch registers 45 ps later still; the ECO stage takes that offset out, and
+the threshold swap stage swaps the clock buffers above the five latest
+registers to SLVT (run record "The top from its ECO stage on the
+partitions' tabled views").
 
 The limits are listed below with the figures of flat timing on the final
-databases of runs vt_swap and top_vt (runs/flat_timing.txt). The SRAMs have
-typical-only views, so the figures are estimates.
+databases of runs vt_swap and top_views (runs/flat_timing.txt). The SRAMs
+have typical-only views, so the figures are estimates.
 
 .. table:: Clock limits
 
    ================================ ========= =========== =========== =================
    Quantity                         Limit     SS          FF          Result
    ================================ ========= =========== =========== =================
-   Insertion delay, pin to any flop 595 ps    625.1 ps    355.1 ps    missed at SS
-   Register skew, SRAMs aside       100 ps    118.4 ps    54.4 ps     missed at SS
-   Spread of the taps               20 ps     17.6 ps     8.9 ps      met
+   Insertion delay, pin to any flop 595 ps    590.3 ps    347.0 ps    met
+   Register skew, SRAMs aside       100 ps    84.0 ps     46.6 ps     met
+   Spread of the taps               20 ps     17.2 ps     8.8 ps      met
    ================================ ========= =========== =========== =================
 
-The skew and the latest register include the launch registers' 45 ps
-offset. Flat timing takes a partition's tap at its clock pad's input and the
-top's at the H-tree tap buffers that drive its registers; the hand-off's
-tap report, which takes the partitions' clock pins, gives 14.3 ps at SS and
-6.4 ps at FF (section 9). Sign-off's clock check at the top reads a mean
+In run top_vt, with the launch registers' 45 ps offset, the latest register
+was at 625.1 ps and the skew 118.4 ps at SS. Flat timing takes a partition's
+tap at its clock pad's input and the top's at the H-tree tap buffers that
+drive its registers; the hand-off's tap report, which takes the partitions'
+clock pins, gives 15.2 ps at SS and 6.6 ps at FF (section 9). Sign-off's clock check at the top reads a mean
 register latency of 542.8 ps at SS and 311.0 ps at FF, skew 78.7 ps and
 port skew 35.1 ps, timed on the partitions' views.
 

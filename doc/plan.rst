@@ -431,7 +431,8 @@ and clock_balance.tcl):
    top_rebuild). With ``CLOCK_LATENCY_TARGET`` in its place, the rebuilt
    top clocked its registers about 20 ps before the partitions' registers
    (run record "The top rebuilt on the partitions' final views", section 2).
-   The launch registers come ``LAUNCH_CLOCK_DELAY`` = 45 ps later. Each of the two taps is padded until
+   The tree step clocks the launch registers ``LAUNCH_CLOCK_DELAY`` = 45 ps
+   later; the ECO stage takes that offset out again (section 8.4). Each of the two taps is padded until
    its latest register group is within 5 ps of its target. Each earlier group
    is then padded at its root, ahead of its clock gate or ahead of the
    register pins of an ungated leaf net, until its mean is within 10 ps of
@@ -543,6 +544,10 @@ spread is built up as below.
    Total                                                  about 100
    Limit                                                  100
    ====================================================== =============
+
+As built, the ECO stage takes the launch offset out (section 8.4), and
+flat timing on the top of run top_views measured a skew of 84.0 ps at SS
+and 46.6 ps at FF, with the latest register at 590.3 ps at SS.
 
 The 21 ps is the lane's tree on placement parasitics, whose registers spread
 from 264.4 ps to 319.3 ps around a median of 285.5 ps (run record "Partition
@@ -1061,6 +1066,21 @@ same crossing, which has the top's 377 ps for a short wire. In the first tree
 run the lane's registers came to 285.6 ps against the 275 ps target (section
 5.4), which takes about 10 ps off the offset at the lanes' crossings.
 
+As built, the offset is taken out again. The budget above rested on the
+first views, whose input constraints left out the partitions' derates and
+read hold at the lanes' inputs up to 65 ps better than flat timing at SS.
+With the derated, tabled views (section 9.1) the lanes' inputs on the top of
+run top_vt kept 33 to 57 ps of hold at FF, of which the offset gave about
+22 ps, while the offset put flat timing's register skew at 118.4 ps and its
+latest register at 625.1 ps at SS. The ECO stage's first round therefore
+takes the launch branch's pads out and balances it to the top's target
+(``ECO_LAUNCH_CLOCK_DELAY`` = 0, flow/jamuna_kvq/eco.mk). In run top_views
+its hold repairs added 31 hold buffers in round 1, where the change cost
+-33.1 ps at worst, and 78 in round 2, mostly at the K/V inputs' entry
+registers; flat timing then met hold at 2.1 ps (SS) and 2.4 ps (FF), with the
+skew at 84.0 ps (run record "The top from its ECO stage on the partitions'
+tabled views").
+
 In the first routed top the worst hold paths were elsewhere. The top's
 misses at FF were scan hops out of the launch registers (-6.6 ps,
 signoff/pending, ``jamuna_kvq:slack``), and flat timing's worst lay inside
@@ -1251,7 +1271,13 @@ has the same footprint and pins as its LVT twin, so no cell moves and no
 wire changes. The stage writes the final stage's input and its figures at
 both corners to 5_7_vt_swap.rpt; from there on the flow reads the SLVT
 Liberty, LEF and GDS as well (``ASAP7_USE_VT = LVT SLVT``). Registers,
-latches and clock gates keep their threshold.
+latches and clock gates keep their threshold. At the top the stage then
+swaps the clock buffers on the paths of the latest registers, below the
+H-tree's taps, until the latest register arrives within 590 ps of the clk
+pin at SS, and keeps those swaps only if hold at FF allows them
+(flow/jamuna_kvq/vt_clock.tcl, flow/jamuna_kvq/vt.mk): the routed pads of
+the ECO's balance came out later than their estimates, and five launch
+registers reached 603.9 ps against the 595 ps insertion limit.
 
 The views stage writes one timing view a session (slow, fast, then typical),
 since with both corners loaded the fast view would get the slow
@@ -1331,8 +1357,11 @@ partitions were rebuilt from synthesis through the changed flow (run record
 (run record "ECO runs on the packer's routed database", sections 5 and 6)
 and through the threshold swap (run record "Threshold swap after the ECO
 stage"). The top was rebuilt on their final views (run record "The top rebuilt
-on the partitions' final views"). The README gives the sign-off verdict of
-each level with the run and commit that made it.
+on the partitions' final views"), and its ECO, threshold swap and final
+stages ran again on their derated, tabled views, with the launch offset
+taken out (run record "The top from its ECO stage on the partitions' tabled
+views"). The README gives the sign-off verdict of each level with the run and
+commit that made it.
 
 10 Verification
 ===============
