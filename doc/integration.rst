@@ -21,13 +21,13 @@ Jamuna-KVQ interface, and its structure in the Jamuna-KVQ plan.
 Each lane has four quantizer datapaths (``QUANT_DATAPATHS`` = 4), so the
 block sustains 16 elements per cycle, one K/V beat every two cycles.
 
-The figures in these notes come from the last build of every level (runs
-vt_swap for the partitions and top_vt for the top, flow at commit
-``29345dd``) and from the run records in runs/, which name
+The figures in these notes come from the last build of every level (run
+vt_swap for the partitions, flow at commit ``29345dd``, and run top_views
+for the top, flow at ``664fa8e``) and from the run records in runs/, which name
 the run of each figure. A figure that no run has measured is marked as a
 plan figure, and one that rests on the SRAMs' typical-only timing views or
 on their power estimates from abstract models is marked as an estimate. The
-block is not signed off: section 10 gives each level's verdict and what is
+block is not released: section 10 gives each level's verdict and what is
 open.
 
 2 Outline and partitions
@@ -193,9 +193,9 @@ fakeregfile_64x64 and 5 mW per fakeram_256x128), so each is an estimate.
    ============ ===== ======================================= ==============================
    kvq_lane     1.0%  0.819% (5.73 mV)                        runs/signoff_kvq_lane.txt
    kvq_packer   1.0%  0.322% (2.25 mV)                        runs/signoff_kvq_packer.txt
-   jamuna_kvq   1.5%  0.880% (6.16 mV), worst rail            runs/signoff_jamuna_kvq.txt
+   jamuna_kvq   1.5%  0.881% (6.17 mV), worst rail            runs/signoff_jamuna_kvq.txt
    lane and top 2.5%  VDD 1.664% (0.819% + 0.845%), VSS       ``make check-ir-split``
-                      1.654% (0.774% + 0.880%)
+                      1.655% (0.774% + 0.881%)
    ============ ===== ======================================= ==============================
 
 Every level meets its share. The top's analysis feeds each partition's
@@ -205,7 +205,7 @@ through one node a shape, the first routed top had read 7.52% at the packer
 (runs/top_ir.rst).
 
 On the sustained workload, sign-off gives 258.5 mW for the block at TT
-(runs/signoff_jamuna_kvq.txt, run top_vt), of which 251.4 mW are the
+(runs/signoff_jamuna_kvq.txt, run top_views), of which 251.4 mW are the
 partitions as their own sign-off runs measured them (four lanes at 51.95 mW
 and the packer at 43.65 mW, SRAM power estimates included). The activity
 comes from a simulation without cell delays, so glitch power is left out,
@@ -255,8 +255,8 @@ was at 625.1 ps and the skew 118.4 ps at SS. Flat timing takes a partition's
 tap at its clock pad's input and the top's at the H-tree tap buffers that
 drive its registers; the hand-off's tap report, which takes the partitions'
 clock pins, gives 15.2 ps at SS and 6.6 ps at FF (section 9). Sign-off's clock check at the top reads a mean
-register latency of 542.8 ps at SS and 311.0 ps at FF, skew 78.7 ps and
-port skew 35.1 ps, timed on the partitions' views.
+register latency of 530.5 ps, skew 47.7 ps and port skew 22.1 ps, timed on
+the partitions' views (run top_views).
 
 The arrivals at each stage of the tree are listed below. The runs are the
 first routed top (runs/flat_timing.txt), the top's tree step on the
@@ -285,14 +285,15 @@ as in the Jamuna-KVQ plan, section 5.4.
 The arrivals count from the ``clk`` pin, except those of the partitions'
 registers and SRAMs, which count from the partition's clock pin. The table's
 earlier runs are kept for the tree's structure; the taps of the final top
-arrive at 238.4 to 256.0 ps at SS and within 8.9 ps at FF (flat timing, run
-top_vt).
+arrive at 238.0 to 255.2 ps at SS and within 8.8 ps at FF (flat timing, run
+top_views).
 
 The first plan's 150 ps from the pin to a tap was not reached, because of the
 unbuffered trunk and the three buffers of each branch. The ECO stage
 balances the taps and the top's register groups again on extracted
 parasitics (flow/jamuna_kvq/eco_clock.tcl): in run top_vt to 13.7 ps at SS
-and 5.5 ps at FF in its second round.
+and 5.5 ps at FF in its second round. In run top_views its first round also
+took the launch registers' 45 ps offset out.
 
 7 Ports
 =======
@@ -342,9 +343,9 @@ The chip must meet the following at the block's ports:
 
 The chip's registers on these interfaces should therefore be clocked at the
 block's mean port-register arrival, or the difference counted against the
-budgets. In the top of run top_vt the mean register arrival was 542.8 ps
-after the pin at SS and 311.0 ps at FF, and the port registers lay within
-35.1 ps of it, against the 47 ps that sign-off allows
+budgets. In the top of run top_views the mean register arrival was
+530.5 ps after the pin, and the port registers lay within 22.1 ps of it,
+against the 47 ps that sign-off allows
 (runs/signoff_jamuna_kvq.txt). The block's Liberty views (section 9) give
 its timing at the pins.
 
@@ -613,8 +614,8 @@ compares flat timing with itself, which must pass.
 10 Status
 =========
 
-The block is not signed off. Each level was built to GDS through the whole
-flow and run through the whole sign-off:
+Each level was built to GDS through the whole flow and run through the
+whole sign-off:
 
 .. table:: Sign-off by level
 
@@ -623,22 +624,17 @@ flow and run through the whole sign-off:
    ============ ============================== =====================================
    kvq_lane     SIGNOFF PASS (28 checks)       runs/signoff_kvq_lane.txt, vt_swap
    kvq_packer   SIGNOFF PASS (28 checks)       runs/signoff_kvq_packer.txt, vt_swap
-   jamuna_kvq   SIGNOFF OPEN: 28 checks pass,  runs/signoff_jamuna_kvq.txt, top_vt
-                setup -11.6 ps at SS on one
-                endpoint
+   jamuna_kvq   SIGNOFF PASS (29 checks)       runs/signoff_jamuna_kvq.txt, top_views
    ============ ============================== =====================================
 
-What stays open for integration, each in signoff/pending with its figure:
+Flat timing meets setup, hold, insertion, skew and tap spread at SS and FF
+in both modes (section 6). What stays open for integration, in
+signoff/pending with its figures:
 
-- Setup at the scan crossing from ``scan_in[9]`` to the packer's
-  ``scan_in[1]`` in ``func`` (-11.6 ps at SS on the packer's view). Flat
-  timing, with the packer's netlist, meets it. In ``func`` the flops' scan
-  inputs are not selected (``scan_en`` = 0), and in ``shift`` the top's
-  worst setup slack is 5.49 ns at SS; the miss is a sign-off
-  miss all the same, and stays open.
-- Flat clock insertion (625.1 ps against 595 ps) and register skew
-  (118.4 ps against 100 ps) at SS; FF meets both.
-- The partitions' views against flat timing: hold up to 72.0 ps better and
-  setup up to 52.8 ps worse at their ports (section 9). The block's own
+- The partitions' views against flat timing (section 9): their inputs read
+  within 6.4 ps, and their outputs read hold up to 23.2 ps better at SS
+  (13.7 ps at FF), with setup up to 22.3 ps better at the lane-to-packer
+  crossings. The top's sign-off times hold on these views. The block's own
   Liberty views are written from the top timed on those views, and have not
   been compared with flat timing.
+- No release: no ``make signoff`` has run from a clean checkout.

@@ -57,6 +57,11 @@ of its first try (default layer assignment) and of its second
 (resistance-aware), the second's detailed route, the ECO stage's two rounds
 (stage's figures after each reroute), the threshold swap (its report
 sessions) and the final database with the sign-off run's slack and hold.
+The top_views rows are the top's ECO, threshold swap and final stages again
+on the partitions' tabled views of run views_tables (runs/top_views.rst):
+the ECO stage's two rounds (stage's figures after each reroute), the
+threshold swap with its clock step (its report sessions) and the final
+database with the sign-off run's slack and hold.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -129,6 +134,10 @@ top_vt             jamuna_kvq 5_5   -13.1    -56.9    +2.2       -        0     
 top_vt             jamuna_kvq 5_5   -31.3    -112.8   +3.8       -        0      -
 top_vt             jamuna_kvq 5_7   -11.6    -11.6    +4.6 (FF)  -        -      -
 top_vt             jamuna_kvq 6     -11.6    -11.6    +4.6       -        0      2,698.9
+top_views          jamuna_kvq 5_5   -8.4     -25.5    -4.5       -        0      -
+top_views          jamuna_kvq 5_5   -17.5    -72.1    +2.4       -        0      -
+top_views          jamuna_kvq 5_7   +7.6     0        +2.2 (FF)  -        -      -
+top_views          jamuna_kvq 6     +7.6     0        +2.2       -        0      2,681.4
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

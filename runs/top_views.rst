@@ -140,3 +140,19 @@ top 7.84%, block 7.86% of cell area (at most 10%); SLVT top 0.14%, block
 0.03%; M7 free and reserved 33.86%; channels and utilization pass; IR split
 VDD 1.664% (lane 0.819% + top 0.845%) and VSS 1.655% (0.774% + 0.881%),
 against 2.5%.
+
+6 Sign-off
+==========
+
+``signoff run signoff/jamuna_kvq.toml -j 14 --record`` on the final database
+(runs/signoff_jamuna_kvq.txt): **SIGNOFF PASS jamuna_kvq, 29 passed**, DRC
+and LVS among them. Setup +7.6 ps at SS (``scan_in[9]`` to the packer's
+``scan_in[1]``, the crossing that was open at -11.6 ps in run top_vt), hold
++2.2 ps at FF (``kv_data[126]`` to its entry register), IR 0.881% (6.17 mV),
+mean register clock latency 530.5 ps, skew 47.7 ps, port skew 22.1 ps, and
+258.5 mW for the block at TT on the workload (an estimate: the SRAMs' power
+comes from abstract models). A run before the record was written failed
+only its record group, on the setup slack recorded for run top_vt; the run
+above wrote the new figures to runs/signoff.csv. A run before the first
+pending row was removed failed its slack group on that row alone ("nothing
+fails under the pending row").

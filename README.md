@@ -12,7 +12,8 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 <img src="runs/kvq_lane_routed.png" width="200" alt="Routed lane with its four tile-buffer banks">
 <img src="runs/kvq_packer_routed.png" width="60" alt="Routed packer with its four page buffer banks">
 
-**Status: not signed off.** The RTL is frozen at commit `094d0a5`, and has
+**Status: every level gives SIGNOFF PASS in its own sign-off run, and flat
+timing passes; the hand-off's abstract check fails, and no release is made.** The RTL is frozen at commit `094d0a5`, and has
 changed since only in simulation-only assertion code (commit `f4746f7`,
 netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
 (1.287:1), with the lane at 139.536 x 129.600 um and the packer at
@@ -29,18 +30,21 @@ with setup +6.4 ps and hold +2.8 ps at the worst corner and mode
 (runs/signoff_kvq_lane.txt, runs/signoff_kvq_packer.txt).
 
 The top was rebuilt on those partitions' views in run top_vt
-(runs/top_vt.rst): its first global route
-assigns layers by resistance, its detailed route reached 0 markers in 24
-minutes, and it went through two ECO rounds and the threshold swap. Its
-sign-off passes 28 checks, among them DRC, LVS, IR, clocks, hold (+4.6 ps)
-and the partitions' verdicts (levels), and is **open on setup only: -11.6 ps
-at SS on one endpoint**, the scan crossing from `scan_in[9]` to the
-packer's `scan_in[1]`, timed on the packer's view
-(runs/signoff_jamuna_kvq.txt). Flat timing, with the partitions' netlists in
-place of their views, meets setup and hold at SS and FF in both modes, and
-misses the clock insertion (625.1 ps against 595 ps) and register skew
-(118.4 ps against 100 ps) at SS (runs/flat_timing.txt). The design is
-therefore not signed off.
+(runs/top_vt.rst), and its ECO, threshold swap and final stages ran again in
+run top_views (runs/top_views.rst) on the partitions' new views, whose input
+constraints carry the partitions' derates and are tables over the input and
+clock pin transitions (runs/views_tables.rst), with the launch registers'
+45 ps offset taken out in the ECO and the clock buffers above the five
+latest registers swapped to SLVT. **The top gives SIGNOFF PASS**, all 29 checks,
+on the flow at commit `664fa8e`: setup +7.6 ps and hold +2.2 ps at the worst
+corner and mode, timed on the partitions' views (runs/signoff_jamuna_kvq.txt).
+Flat timing, with the partitions' netlists in place of their views, passes
+at SS and FF in both modes: setup +6.1 ps, hold +2.1 ps, latest register
+590.3 ps against 595 ps, register skew 84.0 ps against 100 ps
+(runs/flat_timing.txt). The own checks (`make checks`) and the scan flush
+pass. The abstract check of the hand-off views still fails on the
+partitions' outputs (below), and no
+`make signoff` has run from a clean checkout, so no release is made.
 
 ## Targets and results
 
@@ -51,26 +55,28 @@ estimates.
 
 | Target | Limit | Lane | Packer | Top | Source |
 |---|---|---|---|---|---|
-| Setup WNS, SS | >= 0 ps | +4.1 ps (sign-off, vt_swap) | +6.4 ps (sign-off, vt_swap) | -11.6 ps, 1 endpoint, on the packer's view (sign-off, top_vt); +3.6 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
-| Hold WNS, SS and FF | >= 0 ps | +3.6 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.8 ps worst of SS, TT and FF (sign-off, vt_swap) | +4.6 ps worst of SS, TT and FF (sign-off, top_vt); flat +1.0 ps SS, +0.9 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
+| Setup WNS, SS | >= 0 ps | +4.1 ps (sign-off, vt_swap) | +6.4 ps (sign-off, vt_swap) | +7.6 ps on the partitions' views (sign-off, top_views); +6.1 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
+| Hold WNS, SS and FF | >= 0 ps | +3.6 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.8 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.2 ps worst of SS, TT and FF (sign-off, top_views); flat +2.1 ps SS, +2.4 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
 | Port budgets (K/V 425, credit 470, egress 515, register 375 ps) | as stated | constrained | constrained | constrained | flow/sdc, early sign-off in CI |
 | Utilization at RTL freeze | lane 55%, packer 52% | 54.51% | 51.85% | | make check-utilization |
 | Plain channels | <= 12 um | | | 11.664 um, all four | make check-channels |
 | Outline | about 1.3:1 | 139.536 x 129.600 um | 65.664 x 293.760 um | 378.000 x 293.760 um, 1.287:1 | doc/plan.rst, section 6.4 |
-| Clock insertion | <= 595 ps | 317.4 ps (sign-off, vt_swap) | 298.4 ps (sign-off, vt_swap) | 542.8 ps (sign-off, top_vt); 625.1 ps SS, 355.1 ps FF, flat, latest register | runs/signoff_*.txt, runs/flat_timing.txt |
-| Skew | <= 100 ps | 63.5 ps, port skew 38.5 ps (sign-off, vt_swap) | 32.9 ps, port skew 13.4 ps (sign-off, vt_swap) | 78.7 ps, port skew 35.1 ps (sign-off, top_vt); 118.4 ps SS, 54.4 ps FF flat, with the deliberate offsets | runs/signoff_*.txt, runs/flat_timing.txt |
-| Tap-to-tap spread | <= 20 ps, both corners | | | 17.6 ps SS, 8.9 ps FF flat (top_vt); 14.3 ps SS, 6.4 ps FF at the partitions' clock pins (make handoff) | runs/flat_timing.txt |
-| Hold buffers | <= 10% of cell area | 7.65% (final, vt_swap) | 9.09% (final, vt_swap) | 8.40% (final, top_vt); block 7.90% | make check-hold-buffers, runs/hold_buffers.rst |
-| SLVT share | <= 32% of cells | 0.03% (15 cells, vt_swap) | 0.01% (2 cells, vt_swap) | 0.17% (30 cells, top_vt); block 0.04% | make check-vt-mix |
-| M7 reservation | one third free | | | 33.86% (final, top_vt) | make check-m7-reservation |
-| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV, vt_swap), estimate | 0.322% (2.25 mV, vt_swap), estimate | 0.880% (6.16 mV, top_vt), estimate; with the lane, VDD 1.664% and VSS 1.654% against 2.5% (make check-ir-split) | runs/signoff_*.txt |
+| Clock insertion | <= 595 ps | 317.4 ps (sign-off, vt_swap) | 298.4 ps (sign-off, vt_swap) | 530.5 ps (sign-off, top_views); 590.3 ps SS, 347.0 ps FF, flat, latest register | runs/signoff_*.txt, runs/flat_timing.txt |
+| Skew | <= 100 ps | 63.5 ps, port skew 38.5 ps (sign-off, vt_swap) | 32.9 ps, port skew 13.4 ps (sign-off, vt_swap) | 47.7 ps, port skew 22.1 ps (sign-off, top_views); 84.0 ps SS, 46.6 ps FF flat | runs/signoff_*.txt, runs/flat_timing.txt |
+| Tap-to-tap spread | <= 20 ps, both corners | | | 17.2 ps SS, 8.8 ps FF flat (top_views); 15.2 ps SS, 6.6 ps FF at the partitions' clock pins (make handoff) | runs/flat_timing.txt |
+| Hold buffers | <= 10% of cell area | 7.65% (final, vt_swap) | 9.09% (final, vt_swap) | 7.84% (final, top_views); block 7.86% | make check-hold-buffers, runs/hold_buffers.rst |
+| SLVT share | <= 32% of cells | 0.03% (15 cells, vt_swap) | 0.01% (2 cells, vt_swap) | 0.14% (25 cells, top_views); block 0.03% | make check-vt-mix |
+| M7 reservation | one third free | | | 33.86% (final, top_views) | make check-m7-reservation |
+| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV, vt_swap), estimate | 0.322% (2.25 mV, vt_swap), estimate | 0.881% (6.17 mV, top_views), estimate; with the lane, VDD 1.664% and VSS 1.655% against 2.5% (make check-ir-split) | runs/signoff_*.txt |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 100% | 100%, 99.7% | CI (signoff coverage) |
 | Throughput | 4 elements per cycle per datapath (>= 3.98) | | | 16.000 at 4 datapaths (4.000) | bench run workload |
 | Size | plan as restated from synthesis: 43,824 / 24,736 / 11,158 cells synthesized | 42,895 placed (rebuild) | 25,947 placed | 12,869 placed | doc/plan.rst, section 1.1 |
 
-The figures of runs vt_swap and top_vt come from the flow at commit
-`29345dd` (the top's floorplan to ECO stages ran at `ef9f808`, whose files
-for those stages are the same) and the sign-off runs recorded in runs/. Figures
+The partitions' figures (run vt_swap) come from the flow at commit
+`29345dd`, and the top's (run top_views) from the flow at `664fa8e` (its
+floorplan to detailed route ran in run top_vt at `ef9f808`, whose files for
+those stages are the same, and its first ECO round at `54c3af1`, whose
+round-1 code is the same), with the sign-off runs recorded in runs/. Figures
 that rest on the SRAMs' typical-only views or on their abstract power
 models are estimates.
 
@@ -239,41 +245,53 @@ Closed in runs vt_swap and top_vt, on routed databases:
   (commit `29345dd`); every level was run through it and signed off again
   with the same swaps, views and figures (runs/top_vt.rst, section 4).
 
+Closed in runs views_tables and top_views, on routed databases:
+
+* The partitions' timing views carry their derated input constraints as
+  tables over the input and the clock pin transitions, and each
+  clock-to-output table is indexed by the clock pin transition
+  (flow/scripts/views_timing.tcl, flow/scripts/lib_view_tables.py). The
+  script checks its measurement against `write_timing_model`'s own scalars
+  (largest difference 0.0005 ps), and `make view-tables-check` sees it refuse
+  a calibration 1 ps off. On the final top the lanes' inputs now read within
+  4.2 ps of flat timing, against 45 to 65 ps of hold before
+  (runs/views_tables.rst).
+* The abstract check compares slacks without reconvergence credit, which
+  had made the flat run read a lane input 24.9 ps too well.
+* The ECO takes the launch registers' 45 ps offset out (round 1) and the
+  threshold swap stage swaps the clock buffers above the latest registers
+  to SLVT (flow/jamuna_kvq/vt_clock.tcl): flat timing passes every mode and
+  corner, with the latest register at 590.3 ps and a skew of 84.0 ps at SS.
+  The pending row for the flat clock figures is removed.
+* The top's setup at SS meets. The scan crossing into the packer's
+  `scan_in[1]`, open at -11.6 ps in run top_vt, reads +7.3 ps on the views
+  (abstract check, func at SS). With the launch offset out, the register
+  that the top's port budgets count from no longer sits about 17 ps later
+  on the views than in flat timing, and the top's port paths read within
+  6.4 ps of flat timing. The pending row for the top's slack is removed. **The top gives SIGNOFF PASS**, all 29 checks (runs/signoff_jamuna_kvq.txt).
+* Hold cells are 7.84% of the top's cell area and 7.86% of the block's.
+
 Open (signoff/pending lists the misses with their figures):
 
-* The top misses setup by 11.6 ps at SS on one endpoint, the scan crossing
-  from `scan_in[9]` on the south edge to the packer's `scan_in[1]`, about
-  320 um. Its last repeater drives about 100 um on M5 and M6 (1,591 ohm,
-  16.1 fF) and takes 131 ps. Three attempts are recorded: the
-  resistance-aware global route (+21.8 ps on this path at global route), the
-  ECO's two rounds, whose full reroutes took it back to -31.3 ps, and the
-  threshold swap (-11.6 ps). Flat timing, with the packer's netlist in place
-  of its view, meets it. Next step: repeaters at a maximum wire length on
-  the top's crossing nets.
-* Flat clock insertion and skew at SS: the latest register at 625.1 ps
-  against 595 ps, and register skew 118.4 ps against 100 ps, with the
-  launch registers' deliberate 45 ps offset (runs/flat_timing.txt). FF
-  passes both.
-* The abstract check of `make handoff` fails on most port groups: in
-  function mode the partitions' views read hold up to 72.0 ps better than
-  flat timing at SS and up to 45.2 ps better at FF, and setup from 52.8 ps
-  worse to 34.3 ps better (build/handoff/partitions/check_MODE_CORNER.txt,
-  excerpt in runs/top_vt.rst, section 6). The views' input constraints are
-  scalars characterized at the 150 ps input transition budget, and the
-  crossings arrive with faster edges, which reads hold better and setup
-  worse at the inputs. A probe view of the lane written at a 20 ps input
-  transition asks 18 to 46 ps more hold and leaves 18 to 38 ps more setup at
-  four ports: most of the difference, the rest not explained yet
-  (runs/top_vt.rst, section 6). The top's sign-off times its hold on these
-  views; flat timing, which does not use them, meets hold at both corners.
+* The abstract check of `make handoff` fails on the partitions' outputs and
+  the crossings between them: 1,556 of 3,826 ports outside 10 ps at SS and
+  468 at FF. The partitions' outputs read hold 9 to 23 ps better on the
+  views than in flat timing at SS (up to 13.7 ps at FF), because a Liberty
+  arc carries one clock-to-output delay for early and late paths and
+  `write_timing_model` fills it from the latest; a second, earliest arc
+  changed nothing in OpenSTA. The lane-to-packer crossings read setup up to
+  22.3 ps better, not explained yet (runs/top_views.rst, section 4). The
+  top's sign-off times hold on these views; flat timing, which does not use
+  them, meets hold at both corners.
 * Detailed routing of the partitions still starts with 10,000 to 16,000
   pin-access markers on M2, and a full route of the lane takes about an
   hour (runs/route_time.rst).
 * `QUANT_DATAPATHS` is 4, not the planned 8, and the block has 211,190
   synthesized cells (doc/plan.rst, section 1.1).
 * No release has been made: no `make signoff` has run from a clean checkout
-  through every level (the flow takes longer than one session), and the
-  design is not signed off.
+  through every level, since the flow takes about seven hours (the
+  partitions' routes and three ECO rounds, then the top's), longer than one
+  session.
 
 ## Using the repository
 
