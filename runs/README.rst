@@ -172,6 +172,10 @@ lane scan flush    final netlist of vt_swap (15 SLVT cells): 2     make scan-flu
 top scan flush     final netlists of top_vt (top) and vt_swap      make scan-flush-jamuna_kvq
                    (partitions): 12 chains, 4,287 top flops, two   SIM_STAGE=6_final
                    flushes around a capture pass
+top scan flush     final netlists of top_views (top, 25 SLVT       make scan-flush-jamuna_kvq
+                   cells) and vt_swap (partitions): 12 chains,     SIM_STAGE=6_final
+                   4,287 top flops, two flushes around a capture
+                   pass
 ================== =============================================== ===================================
 
 The packer's survivors led to three new kinds of stimulus in the bench: a

@@ -269,7 +269,9 @@ Closed in runs views_tables and top_views, on routed databases:
   that the top's port budgets count from no longer sits about 17 ps later
   on the views than in flat timing, and the top's port paths read within
   6.4 ps of flat timing. The pending row for the top's slack is removed. **The top gives SIGNOFF PASS**, all 29 checks (runs/signoff_jamuna_kvq.txt).
-* Hold cells are 7.84% of the top's cell area and 7.86% of the block's.
+* Hold cells are 7.84% of the top's cell area and 7.86% of the block's,
+  and the scan flush passes on the top's final netlist (12 chains, two
+  flushes around a capture).
 
 Open (signoff/pending lists the misses with their figures):
 
@@ -302,7 +304,7 @@ PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 14.5 minutes on commit `ef9f808` beside the top's ECO stage on eight threads, 16.6 minutes on commit `8b1f628` beside short probes): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
+| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 18.1 minutes on commit `0b6ba02` beside a scan flush, 16.8 minutes on commit `c383aa1` beside the top's ECO stage): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
 | `make place`, `make place-LEVEL` | synthesis to detailed placement, under build/ |
 | `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `vt-LEVEL`, `final-LEVEL` | clock tree, routing, the ECO on the routed database, the threshold swap (one corner a session, no wire changed), and fill, final report, GDS and layout picture |
 | flow/scripts/rc_compare.tcl | global-route parasitic estimates against the extracted SPEF of a routed level, by net, layer and endpoint (runs/parasitics.rst) |
