@@ -250,15 +250,18 @@ $(BUILD)/%/views.done: $(BUILD)/%/views.sum
 	rm -rf $(BUILD)/$*/views
 	for corner in $(VIEW_CORNERS); do \
 	  $(call orfs,$*) ASAP7_USE_VT='LVT SLVT' CORNERS=$$corner VIEW_WORK=$(BUILD)/$*/views \
-	    VIEW_CLOCK_SLEWS='$(VIEW_CLOCK_SLEWS)' VIEW_DATA_SLEWS='$(VIEW_DATA_SLEWS)' \
+	    VIEW_CLOCK_SLEWS='$(VIEW_CLOCK_SLEWS)' VIEW_DATA_SLEWS='$(VIEW_DATA_SLEWS)' VIEW_OUTPUT_LOADS='$(VIEW_OUTPUT_LOADS)' \
 	    VIEW_LEF=$$([ $$corner = slow ] && echo $(call results,$*)/$*.lef) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_timing.tcl RUN_LOG_NAME_STEM=7_view_$$corner || exit 1; \
 	  python3 flow/scripts/lib_view_tables.py \
 	    --base $(foreach slew,$(VIEW_CLOCK_SLEWS),$(BUILD)/$*/views/$*_$${corner}_clk$(slew).lib) \
 	    --clock-slews $(VIEW_CLOCK_SLEWS) --data-slews $(VIEW_DATA_SLEWS) \
 	    --constraints $(BUILD)/$*/views/$*_$${corner}_constraints.tsv \
-	    --output $(call results,$*)/$*_$$corner.lib || exit 1; \
-	  python3 flow/scripts/lib_input_transition.py $(call results,$*)/$*_$$corner.lib $(BOUNDARY_TRANSITION) clk || exit 1; \
+	    --loads $(VIEW_OUTPUT_LOADS) --outputs $(BUILD)/$*/views/$*_$${corner}_outputs.tsv \
+	    --output $(call results,$*)/$*_$$corner.lib --output-early $(call results,$*)/$*_$${corner}_early.lib || exit 1; \
+	  for view in $*_$$corner $*_$${corner}_early; do \
+	    python3 flow/scripts/lib_input_transition.py $(call results,$*)/$$view.lib $(BOUNDARY_TRANSITION) clk || exit 1; \
+	  done; \
 	done
 	python3 flow/scripts/split_supply_pins.py $(call results,$*)/$*.lef $(SUPPLY_PIN_SEGMENT)
 	$(call orfs,$*) ASAP7_USE_VT='LVT SLVT' run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_latency.tcl RUN_LOG_NAME_STEM=7_latency

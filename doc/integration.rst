@@ -510,23 +510,33 @@ target, and its last line (``HANDOFF FAIL``) names the views that failed.
        and ``jamuna_kvq`` is the only module not instantiated. The file is
        linked without black boxes in the flat timing runs.
    * - Block LEF and Liberty
-     - ``jamuna_kvq.lef``, ``jamuna_kvq_slow.lib``, ``_fast.lib``
+     - ``jamuna_kvq.lef``, ``jamuna_kvq_slow.lib``, ``_fast.lib``, and the
+       early views ``jamuna_kvq_slow_early.lib``, ``_fast_early.lib``
      - Outline, pins and obstructions of the block, and its timing at SS
-       and FF. The top's typical view is written without the partitions'
-       typical views, so it is not handed off.
+       and FF, written as the partitions' views are (below). The top's
+       typical view is written without the partitions' typical views, so it
+       is not handed off.
      - The LEF size equals the die area of the final layout. LEF and
        Liberty pins equal the netlist's ports with their directions, and
        each Liberty view has the voltage and temperature of the kit's
        cells at its corner.
    * - Partition abstracts
      - ``partitions/kvq_lane.lef``, ``kvq_lane_slow.lib``, ``_fast.lib``,
-       ``_typ.lib``, and the same for ``kvq_packer``
+       ``_typ.lib``, the early views ``kvq_lane_slow_early.lib``,
+       ``_fast_early.lib``, ``_typ_early.lib``, and the same for
+       ``kvq_packer``
      - LEF and Liberty of each partition, as the top was placed and timed
        with them. Each input's setup and hold constraint is a table over the
        input's transition (10 to 150 ps) and the clock pin's (20 and 60 ps),
-       measured with the partition's derates; each clock-to-output table is
-       indexed by the clock pin's transition and the load. Every data input
-       carries a max_transition of 150 ps, the end of the tables.
+       measured with the partition's derates. Each output's clock-to-output
+       delay and transition are tables over the clock pin's transition and
+       the load beyond the port (2 to 160 fF), measured at the port with the
+       partition's own wire from its driver in the path: the latest in the
+       view, the earliest in the early view, which differs in nothing else.
+       Read the view with ``read_liberty -max`` and the early view with
+       ``-min``. An output pin has no capacitance of its own, since the
+       tables hold the partition's wire. Every data input carries a
+       max_transition of 150 ps, the end of the tables.
      - As for the block. The SS and FF views are also read in the abstract
        timing runs below.
    * - Partition budgets
@@ -581,7 +591,8 @@ The budget tables name that register for each partition and corner.
 
 The abstract check times the top twice in each mode and corner, with the
 top's constraints. The abstract run reads the top's netlist, the partitions'
-Liberty views and the top's SPEF. The flat run reads the flat netlist and the
+Liberty views (the views with ``-max``, the early views with ``-min``) and
+the top's SPEF. The flat run reads the flat netlist and the
 SPEF of every level, each partition's under its instance path, and repeats
 the partitions' 10% derate on the SRAMs. Both runs read the ICG view without
 the condition on its falling clock arc, as flat timing does. The slack at a

@@ -1290,10 +1290,19 @@ at the lanes' inputs up to 65 ps better than flat timing at SS (run record
 measures each constraint with the derates in place over input transitions of
 10, 40, 80 and 150 ps and clock pin transitions of 20 and 60 ps
 (flow/scripts/views_timing.tcl, flow/views.mk), and writes them into the
-view as tables, with the clock-to-output tables indexed by the clock pin's
-transition too (flow/scripts/lib_view_tables.py). The script first checks
+view as tables (flow/scripts/lib_view_tables.py). The script first checks
 that the same measurement without derates gives ``write_timing_model``'s own
-scalars within 0.01 ps. The tables end at the 150 ps budget, so every data
+scalars within 0.01 ps. ``write_timing_model`` also models each output as
+its last driver standing at the port, so the partition's wire from that
+driver to the port drops out of the slope; the packer's ``ln_ready[0]``
+driver sits 1.27 kohm of wire inside, and the top read setup at the
+lane-to-packer crossings up to 22.3 ps better on those views than flat timing
+(run record "Partition outputs timed at the port"). The stage therefore
+measures each output's latest and earliest clock-to-output delay and
+transition at the port, with the SPEF read again for each load of 2 to
+160 fF, at both clock pin transitions, and writes the latest into the view
+and the earliest into an early view, which is read with ``read_liberty
+-min``. The tables end at the 150 ps budget, so every data
 input of a view gets that budget as its max_transition, which the top's
 repairs and sign-off then meet (flow/scripts/lib_input_transition.py). The stage also measures each
 partition's mean register clock latency at the slow corner on its final

@@ -13,3 +13,9 @@ VIEW_CLOCK_SLEWS = 20 60
 # boundary's transition budget (BOUNDARY_TRANSITION), which the views also
 # give every data input as its max_transition.
 VIEW_DATA_SLEWS  = 10 40 80 150
+
+# Loads at the port, in fF, of the clock-to-output tables. The top's nets at
+# the partitions' outputs have 0.4 to 35.9 fF of wire (median 3.9 fF) in the
+# top's SS parasitics of run top_views, with the loads' pins on top; the
+# points span that with margin, and the tables are linear between them.
+VIEW_OUTPUT_LOADS = 2 5 10 20 40 80 160

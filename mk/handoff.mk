@@ -30,15 +30,21 @@ role_FF           := fast
 cell_liberty_slow  = $(NLDM_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 cell_liberty_fast  = $(NLDM_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
 cell_liberty_typ   = $(NLDM_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+cell_liberty_slow_early = $(cell_liberty_slow)
+cell_liberty_fast_early = $(cell_liberty_fast)
+cell_liberty_typ_early  = $(cell_liberty_typ)
 views_dir_jamuna_kvq = $(HANDOFF_DIR)
 views_dir_kvq_lane   = $(HANDOFF_ABSTRACTS)
 views_dir_kvq_packer = $(HANDOFF_ABSTRACTS)
 
 # The top's typical view is written without the partitions' typical views
 # (TYP_LIB_FILES in flow/common.mk), so it is not handed off.
-views_roles_jamuna_kvq = slow fast
-views_roles_kvq_lane   = slow fast typ
-views_roles_kvq_packer = slow fast typ
+views_roles_jamuna_kvq = slow fast slow_early fast_early
+# A partition has a view for the late paths at each corner and one for the
+# early paths (flow/scripts/lib_view_tables.py), which differ only in their
+# clock-to-output tables; the early one is read with read_liberty -min.
+views_roles_kvq_lane   = slow fast typ slow_early fast_early typ_early
+views_roles_kvq_packer = slow fast typ slow_early fast_early typ_early
 
 .PHONY: handoff handoff-fault $(addprefix handoff-,$(HANDOFF_VIEWS))
 
@@ -155,6 +161,7 @@ handoff_slack = FLOW_HOME=$(FLOW_HOME) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDO
   HANDOFF_SDC=$(HANDOFF_SDC)/jamuna_kvq_$(2).sdc HANDOFF_SPEF_TOP=$(HANDOFF_SPEF)/jamuna_kvq_$(3).spef $(4) \
   $(STA) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_port_slack.tcl
 abstract_libs = $(foreach level,$(PARTITIONS),$(HANDOFF_ABSTRACTS)/$(level)_$(role_$(1)).lib)
+abstract_early_libs = $(foreach level,$(PARTITIONS),$(HANDOFF_ABSTRACTS)/$(level)_$(role_$(1))_early.lib)
 flat_spef     = $(foreach level,$(PARTITIONS),HANDOFF_SPEF_$(level)=$(HANDOFF_SPEF)/$(level)_$(1).spef)
 
 define handoff_check
@@ -162,7 +169,8 @@ $(HANDOFF_WORK)/slack/abstract_$(1)_$(2).tsv: $(call results,jamuna_kvq)/6_final
     $(HANDOFF_SDC)/jamuna_kvq_$(1).sdc $(foreach level,$(PARTITIONS),$(HANDOFF_ABSTRACTS)/$(level).lef) \
     scripts/handoff_port_slack.tcl scripts/handoff_sta.tcl
 	@$$(call handoff_run,$$(@:.tsv=.log),$$(call handoff_slack,abstract,$(1),$(2),HANDOFF_NETLIST=$$< \
-	  HANDOFF_ABSTRACTS='$(call abstract_libs,$(2))' HANDOFF_TABLE=$$@ HANDOFF_WORK=$$(@:.tsv=)),PORT SLACK)
+	  HANDOFF_ABSTRACTS='$(call abstract_libs,$(2))' HANDOFF_ABSTRACTS_EARLY='$(call abstract_early_libs,$(2))' \
+	  HANDOFF_TABLE=$$@ HANDOFF_WORK=$$(@:.tsv=)),PORT SLACK)
 
 $(HANDOFF_WORK)/slack/flat_$(1)_$(2).tsv: $(HANDOFF_NETLIST) $(foreach level,$(LEVELS),$(HANDOFF_SPEF)/$(level)_$(2).spef) \
     $(HANDOFF_SDC)/jamuna_kvq_$(1).sdc scripts/handoff_port_slack.tcl scripts/handoff_sta.tcl
@@ -260,6 +268,7 @@ handoff-fault: $(HANDOFF_WORK)/slack/flat_func_SS.tsv $(HANDOFF_ABSTRACTS)/kvq_l
 	@$(call handoff_expect_failure,lane_without_setup_slack,$(call handoff_slack,abstract,func,SS, \
 	  HANDOFF_NETLIST=$(call results,jamuna_kvq)/6_final.v HANDOFF_TABLE=$(HANDOFF_FAULT)/lane_without_setup.tsv \
 	  HANDOFF_ABSTRACTS='$(HANDOFF_FAULT)/lane_without_setup/kvq_lane_slow.lib $(HANDOFF_ABSTRACTS)/kvq_packer_slow.lib' \
+	  HANDOFF_ABSTRACTS_EARLY='$(call abstract_early_libs,SS)' \
 	  HANDOFF_WORK=$(HANDOFF_FAULT)/lane_without_setup) && python3 scripts/handoff_compare.py \
 	  --abstract $(HANDOFF_FAULT)/lane_without_setup.tsv --flat $(HANDOFF_WORK)/slack/flat_func_SS.tsv \
 	  --tolerance $(HANDOFF_TOLERANCE) --title "lane view without its in_int8 setup check" \

@@ -17,21 +17,37 @@ model-check: view-tables-check
 
 # The views stage's table writer (flow/scripts/lib_view_tables.py) on a small
 # case (tests/cases/views/tables, written by its make_case.py): the good case
-# must give the expected tables, and a calibration row 1 ps off must stop it.
+# must give the expected tables in the late and the early view, with the
+# output's capacitance 0 and the input's kept, and a
+# calibration row 1 ps off, a delay that falls as the load grows and an
+# earliest delay above the latest must each stop it.
 VIEW_TABLES_CASE = tests/cases/views/tables
+view_tables = python3 flow/scripts/lib_view_tables.py --base $(VIEW_TABLES_CASE)/base_clk20.lib \
+  $(VIEW_TABLES_CASE)/base_clk60.lib --clock-slews 20 60 --data-slews 10 150 --loads 2 20 \
+  --constraints $(VIEW_TABLES_CASE)/$(1) --outputs $(VIEW_TABLES_CASE)/$(2) \
+  --output $(BUILD)/view_tables/$(3).lib --output-early $(BUILD)/view_tables/$(3)_early.lib
 view-tables-check:
 	@mkdir -p $(BUILD)/view_tables
-	python3 flow/scripts/lib_view_tables.py --base $(VIEW_TABLES_CASE)/base_clk20.lib $(VIEW_TABLES_CASE)/base_clk60.lib \
-	  --clock-slews 20 60 --data-slews 10 150 --constraints $(VIEW_TABLES_CASE)/constraints.tsv \
-	  --output $(BUILD)/view_tables/good.lib
+	$(call view_tables,constraints.tsv,outputs.tsv,good)
 	grep -q 'values("83.00000, 93.00000"' $(BUILD)/view_tables/good.lib
 	grep -q '"-18.00000, -28.00000");' $(BUILD)/view_tables/good.lib
-	grep -q 'values("200.00000, 210.00000", ' $(BUILD)/view_tables/good.lib
-	! python3 flow/scripts/lib_view_tables.py --base $(VIEW_TABLES_CASE)/base_clk20.lib $(VIEW_TABLES_CASE)/base_clk60.lib \
-	  --clock-slews 20 60 --data-slews 10 150 --constraints $(VIEW_TABLES_CASE)/constraints_bad.tsv \
-	  --output $(BUILD)/view_tables/bad.lib > $(BUILD)/view_tables/bad.log 2>&1
+	grep -q 'values("303.00000, 330.00000", ' $(BUILD)/view_tables/good.lib
+	grep -q '"313.00000, 340.00000");' $(BUILD)/view_tables/good.lib
+	grep -q 'values("288.00000, 315.00000", ' $(BUILD)/view_tables/good_early.lib
+	grep -q 'values("15.00000, 69.00000", ' $(BUILD)/view_tables/good_early.lib
+	! grep -q '303.00000' $(BUILD)/view_tables/good_early.lib
+	grep -q 'values("83.00000, 93.00000"' $(BUILD)/view_tables/good_early.lib
+	! grep -q 'capacitance : 2.5000;' $(BUILD)/view_tables/good.lib $(BUILD)/view_tables/good_early.lib
+	grep -q 'capacitance : 0.5000;' $(BUILD)/view_tables/good.lib
+	! $(call view_tables,constraints_bad.tsv,outputs.tsv,bad) > $(BUILD)/view_tables/bad.log 2>&1
 	grep -q "calibration -21.0000 ps, 1.0000 ps apart" $(BUILD)/view_tables/bad.log
-	@echo "lib_view_tables.py gave the expected tables and refused the bad calibration"
+	! $(call view_tables,constraints.tsv,outputs_bad.tsv,bad) > $(BUILD)/view_tables/bad_load.log 2>&1
+	grep -q "q rise late at clock 60 ps: delay falls from 313.0000 ps to 312.0000 ps as the load grows to 20 fF" \
+	  $(BUILD)/view_tables/bad_load.log
+	! $(call view_tables,constraints.tsv,outputs_early.tsv,bad) > $(BUILD)/view_tables/bad_early.log 2>&1
+	grep -q "q fall at clock 20 ps, 2 fF: earliest delay 304.0000 ps above the latest 303.0000 ps" \
+	  $(BUILD)/view_tables/bad_early.log
+	@echo "lib_view_tables.py gave the expected tables and refused the bad calibration, load and early rows"
 
 # =============================================================================
 # Sign-off groups run in CI

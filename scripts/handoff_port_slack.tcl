@@ -32,23 +32,31 @@ if {$corner ni {SS FF}} { stop "HANDOFF_CORNER is $corner, not SS or FF" }
 # The abstract view reads the partitions' Liberty files and the top's
 # parasitics, the flat view every level's parasitics.
 set spef [dict create $top [setting HANDOFF_SPEF_TOP]]
+# A partition's view for the late paths is read with -max and its view for
+# the early paths, which differs in its clock-to-output tables, with -min.
 if {$view eq "abstract"} {
   set abstracts [setting HANDOFF_ABSTRACTS]
+  set abstracts_early [setting HANDOFF_ABSTRACTS_EARLY]
+  if {[llength $abstracts] != [llength $abstracts_early]} {
+    stop "[llength $abstracts] late views and [llength $abstracts_early] early views"
+  }
 } else {
   set abstracts {}
+  set abstracts_early {}
   dict set spef kvq_lane   [setting HANDOFF_SPEF_kvq_lane]
   dict set spef kvq_packer [setting HANDOFF_SPEF_kvq_packer]
 }
 puts "$view view of $top, mode $mode, corner $corner, constraints $sdc"
 
 set liberty [cell_liberty $corner]
-require_files [concat $liberty $abstracts $netlist [dict values $spef] $sdc]
+require_files [concat $liberty $abstracts $abstracts_early $netlist [dict values $spef] $sdc]
 
 # =============================================================================
 # Design
 # =============================================================================
 read_cell_liberty $liberty $work
-foreach file $abstracts { read_liberty $file }
+foreach file $abstracts { read_liberty -max $file }
+foreach file $abstracts_early { read_liberty -min $file }
 foreach file $netlist { read_verilog $file }
 link_design -no_black_boxes $top
 

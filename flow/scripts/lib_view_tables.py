@@ -4,26 +4,34 @@
 # -----------------------------------------------------------------------------
 # Usage: lib_view_tables.py --base LIB [LIB ...] --clock-slews PS [PS ...]
 #                           --data-slews PS [PS ...] --constraints TSV
-#                           --output LIB [--tolerance PS]
+#                           --loads FF [FF ...] --outputs TSV
+#                           --output LIB --output-early LIB [--tolerance PS]
 #
-# Builds the view that the top reads from the files of views_timing.tcl:
+# Builds the views that the top reads from the files of views_timing.tcl:
 #   --base         the models that write_timing_model wrote for one corner,
 #                  one for each clock pin transition of --clock-slews, in
 #                  that order; they differ only in their numbers
 #   --constraints  the input constraints of views_timing.tcl
-# The first base file is the frame of the view. In it:
+#   --outputs      the clock-to-output delays and transitions at the ports of
+#                  views_timing.tcl, latest and earliest, over --clock-slews
+#                  and the loads --loads
+# The first base file is the frame of both views. In it:
 #   - every setup_rising and hold_rising constraint becomes a table over the
 #     data input's transition (--data-slews) and the clock pin's transition
 #     (--clock-slews), from the derated rows of the constraints file;
-#   - every rising_edge (clock-to-output) table over the output load gains
-#     the clock pin's transition as its first index, one row for each base
-#     file;
+#   - every rising_edge (clock-to-output) arc gets tables over the clock
+#     pin's transition and the load at the port, from the latest rows in
+#     --output and from the earliest rows in --output-early (the view for
+#     the early paths, read with read_liberty -min);
+#   - every output pin's capacitance (the partition's wire on the net, in
+#     write_timing_model's view) becomes 0, since the tables hold that wire;
 #   - the clock tree path arcs stay as the first base file has them.
 # Before anything is replaced, each scalar constraint of the first base file
 # must equal the calibration row of the constraints file within --tolerance,
 # so that the rows are known to measure what write_timing_model measured.
-# Any other timing type, a missing row, a base file of another shape or a
-# time unit other than 1ps stops the script with an error.
+# An earliest delay above the latest one, or a delay that falls as the load
+# grows, stops the script, as does any other timing type, a missing row, a
+# base file of another shape or a time unit other than 1ps.
 
 import argparse
 import re
@@ -60,6 +68,40 @@ def read_constraints(path):
     if not calibration or not derated:
         fail(f"{path}: no calibration or no derated rows")
     return calibration, derated
+
+
+def read_outputs(path, clock_slews, loads):
+    """{(kind, clock, load, port, edge): (delay, transition)}, checked."""
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["kind", "clock_slew", "load", "port", "edge", "delay", "transition"]:
+            fail(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                fail(f"{path}:{number}: {len(fields)} fields, not 7")
+            kind, clock, load, port, edge, delay, transition = fields
+            if kind not in ("late", "early"):
+                fail(f"{path}:{number}: unknown kind {kind}")
+            values = None if delay == "-" else (float(delay), float(transition))
+            rows[(kind, float(clock), float(load), port, edge)] = values
+    for (kind, clock, load, port, edge), values in rows.items():
+        if kind != "late" or values is None:
+            continue
+        early = rows.get(("early", clock, load, port, edge))
+        if early is not None and early[0] > values[0] + 0.01:
+            fail(f"{port} {edge} at clock {clock:g} ps, {load:g} fF: earliest delay "
+                 f"{early[0]:.4f} ps above the latest {values[0]:.4f} ps")
+    for kind in ("late", "early"):
+        for (k, clock, load, port, edge), values in rows.items():
+            if k != kind or values is None or load == loads[0]:
+                continue
+            lower = rows.get((kind, clock, loads[loads.index(load) - 1], port, edge))
+            if lower is not None and values[0] < lower[0] - 0.01:
+                fail(f"{port} {edge} {kind} at clock {clock:g} ps: delay falls from "
+                     f"{lower[0]:.4f} ps to {values[0]:.4f} ps as the load grows to {load:g} fF")
+    return rows
 
 
 def blocks(lines):
@@ -143,15 +185,18 @@ def main():
     parser.add_argument("--clock-slews", nargs="+", type=float, required=True)
     parser.add_argument("--data-slews", nargs="+", type=float, required=True)
     parser.add_argument("--constraints", required=True)
+    parser.add_argument("--loads", nargs="+", type=float, required=True)
+    parser.add_argument("--outputs", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--output-early", required=True)
     parser.add_argument("--tolerance", type=float, default=0.01)
     args = parser.parse_args()
 
     if len(args.base) != len(args.clock_slews):
         fail(f"{len(args.base)} base files for {len(args.clock_slews)} clock transitions")
-    for slews in (args.clock_slews, args.data_slews):
+    for slews in (args.clock_slews, args.data_slews, args.loads):
         if sorted(slews) != slews or len(set(slews)) != len(slews) or len(slews) < 2:
-            fail(f"transitions {slews} are not at least two, ascending")
+            fail(f"axis {slews} is not at least two values, ascending")
 
     texts = [open(path).read() for path in args.base]
     shape = NUMBER.sub("#", texts[0])
@@ -162,10 +207,11 @@ def main():
         fail(f"{args.base[0]}: time unit is not 1ps")
 
     calibration, derated = read_constraints(args.constraints)
+    outputs = read_outputs(args.outputs, args.clock_slews, args.loads)
     lines = [text.split("\n") for text in texts]
     frame = lines[0]
 
-    out, last = [], 0
+    out, early_out, last = [], [], 0
     checked = replaced_checks = replaced_delays = 0
     worst_calibration = 0.0
     for start, end in blocks(frame):
@@ -217,69 +263,98 @@ def main():
                 replaced_checks += 1
             if not body:
                 fail(f"{port} {kind} has no constraint")
-            out += frame[last:start] + rebuilt(block, ("rise_constraint", "fall_constraint"), body)
+            kept = frame[last:start] + rebuilt(block, ("rise_constraint", "fall_constraint"), body)
+            out += kept
+            early_out += kept
             last = end + 1
         elif kind == "rising_edge":
-            body = []
+            port = pin_at(frame, start)
+            bodies = {"late": [], "early": []}
             for group in DELAY_GROUPS:
-                found = group_values(block, group)
-                if found is None:
+                if group_values(block, group) is None:
                     continue
-                template, index, _ = found
-                if template == "scalar" or index is None:
-                    fail(f"line {start + 1}: {group} has no load index")
-                rows = []
-                for other in lines:
-                    other_found = group_values(other[start:end + 1], group)
-                    if other_found is None or other_found[1] != index:
-                        fail(f"line {start + 1}: {group} differs between base files")
-                    rows.append(numbers(other_found[2]))
-                body += [f"{inner}{group}(view_delay_{template}) {{",
-                         f'{inner}  index_1("{fmt(args.clock_slews)}");',
-                         f'{inner}  index_2("{index}");',
-                         f"{inner}  values(" + ", \\\n".join(
-                             (f'{inner}    ' if i else "") + f'"{fmt(row)}"' for i, row in enumerate(rows)) + ");",
-                         f"{inner}}}"]
+                edge = "rise" if "rise" in group else "fall"
+                column = 0 if group.startswith("cell_") else 1
+                for kind_name, body in bodies.items():
+                    rows = []
+                    for clock_slew in args.clock_slews:
+                        row = []
+                        for load in args.loads:
+                            key = (kind_name, clock_slew, load, port, edge)
+                            if key not in outputs:
+                                fail(f"no {kind_name} output row for {port} {edge} at clock "
+                                     f"{clock_slew:g} ps, {load:g} fF")
+                            entry = outputs[key]
+                            if entry is None:
+                                fail(f"{port} {edge} has a clock-to-output arc in the view but no "
+                                     f"{kind_name} path at clock {clock_slew:g} ps, {load:g} fF")
+                            row.append(entry[column])
+                        rows.append(row)
+                    body += [f"{inner}{group}(view_output) {{",
+                             f'{inner}  index_1("{fmt(args.clock_slews)}");',
+                             f'{inner}  index_2("{fmt(args.loads)}");',
+                             f"{inner}  values(" + ", \\\n".join(
+                                 (f'{inner}    ' if i else "") + f'"{fmt(row)}"' for i, row in enumerate(rows)) + ");",
+                             f"{inner}}}"]
                 replaced_delays += 1
-            if not body:
+            if not bodies["late"]:
                 fail(f"line {start + 1}: rising_edge arc without tables")
-            out += frame[last:start] + rebuilt(block, DELAY_GROUPS, body)
+            out += frame[last:start] + rebuilt(block, DELAY_GROUPS, bodies["late"])
+            early_out += frame[last:start] + rebuilt(block, DELAY_GROUPS, bodies["early"])
             last = end + 1
     out += frame[last:]
+    early_out += frame[last:]
+
+    # An output pin's capacitance is the partition's own wire on the net, in
+    # write_timing_model's view, and the top adds it to the load of its net.
+    # The tables above hold that wire already, from the port's parasitics,
+    # and are indexed by the load beyond the port, so it is set to 0.
+    pin_outputs = 0
+    def no_output_capacitance(match):
+        nonlocal pin_outputs
+        pin_outputs += 1
+        return match.group(1) + "0.0000;"
+    output_pin = re.compile(r'(pin\s*\(\s*"?[^")]+"?\s*\)\s*\{\s*direction\s*:\s*output\s*;\s*capacitance\s*:\s*)'
+                            + NUMBER.pattern + r"\s*;")
+    out = output_pin.sub(no_output_capacitance, "\n".join(out)).split("\n")
+    early_count = pin_outputs
+    early_out = output_pin.sub(no_output_capacitance, "\n".join(early_out)).split("\n")
+    outputs_in_frame = len(re.findall(r'pin\s*\(\s*"?[^")]+"?\s*\)\s*\{\s*direction\s*:\s*output\s*;',
+                                      "\n".join(frame)))
+    if early_count != outputs_in_frame or pin_outputs != 2 * outputs_in_frame:
+        fail(f"{outputs_in_frame} output pins, {early_count} with a capacitance right after their direction")
 
     # Templates, after the last one of the frame
-    text = "\n".join(out)
-    templates = list(re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S))
-    if not templates:
-        fail("the frame has no lu_table_template")
     added = ["  lu_table_template(view_check) {",
              "    variable_1 : constrained_pin_transition;",
              "    variable_2 : related_pin_transition;",
              f'    index_1("{fmt(args.data_slews)}");',
              f'    index_2("{fmt(args.clock_slews)}");',
+             "  }",
+             "  lu_table_template(view_output) {",
+             "    variable_1 : input_net_transition;",
+             "    variable_2 : total_output_net_capacitance;",
+             f'    index_1("{fmt(args.clock_slews)}");',
+             f'    index_2("{fmt(args.loads)}");',
              "  }"]
-    for match in templates:
-        name, body = match.group(1), match.group(2)
-        variable = re.search(r"variable_1\s*:\s*(\w+)", body)
-        index = re.search(r'index_1\s*\(\s*"([^"]*)"\s*\)', body)
-        if not variable or variable.group(1) != "total_output_net_capacitance" or not index:
-            fail(f"template {name} is not a table over the output load")
-        added += [f"  lu_table_template(view_delay_{name}) {{",
-                  "    variable_1 : input_net_transition;",
-                  "    variable_2 : total_output_net_capacitance;",
-                  f'    index_1("{fmt(args.clock_slews)}");',
-                  f'    index_2("{index.group(1)}");',
-                  "  }"]
-    cut = templates[-1].end()
-    text = text[:cut] + "\n" + "\n".join(added) + text[cut:]
+    texts_out = []
+    for lines_out in (out, early_out):
+        text = "\n".join(lines_out)
+        templates = list(re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S))
+        if not templates:
+            fail("the frame has no lu_table_template")
+        cut = templates[-1].end()
+        texts_out.append(text[:cut] + "\n" + "\n".join(added) + text[cut:])
 
     unused = len({(p, e) for (_, _, p, e) in derated}) * 2 - replaced_checks
-    with open(args.output, "w") as handle:
-        handle.write(text)
+    for path, text in zip((args.output, args.output_early), texts_out):
+        with open(path, "w") as handle:
+            handle.write(text)
     print(f"{args.output}: {replaced_checks} input constraints as tables over "
           f"{len(args.data_slews)} input and {len(args.clock_slews)} clock transitions "
           f"({checked} checked against calibration, largest difference {worst_calibration:.4f} ps), "
-          f"{replaced_delays} clock-to-output tables over {len(args.clock_slews)} clock transitions; "
+          f"{replaced_delays} clock-to-output tables over {len(args.clock_slews)} clock transitions and "
+          f"{len(args.loads)} loads at the port (latest in {args.output}, earliest in {args.output_early}); "
           f"{unused} constraint rows have no arc in the view")
 
 

@@ -50,7 +50,7 @@ library (tiny) {
     }
     pin("q") {
       direction : output;
-      capacitance : 0.0000;
+      capacitance : 2.5000;
       timing() {
         related_pin : "clk";
         timing_type : rising_edge;

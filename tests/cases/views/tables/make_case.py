@@ -3,11 +3,17 @@
 # make_case.py  Writes the test case of flow/scripts/lib_view_tables.py
 # -----------------------------------------------------------------------------
 # base_clk20.lib and base_clk60.lib: a one-input, one-output view in the shape
-# that write_timing_model gives, at two clock pin transitions (the second 12 ps
+# that write_timing_model gives (the output's own wire 2.5 fF), at two clock pin transitions (the second 12 ps
 # later on its clock-to-output arc). constraints.tsv: calibration rows equal to
 # the scalars, and derated rows that move 0.25 ps per ps of clock transition and
 # 0.2 ps per ps of input transition. constraints_bad.tsv: the same with one
-# calibration row 1 ps off, which the script must refuse.
+# calibration row 1 ps off, which the script must refuse. outputs.tsv: the
+# output's latest and earliest delay and transition at loads of 2 and 20 fF,
+# rising 1.5 ps per fF of load (a driver behind a resistive wire) and 0.25 ps
+# per ps of clock transition, the earliest 15 ps before the latest.
+# outputs_bad.tsv: the same with the latest (and earliest) delay at 20 fF
+# below the one at 2 fF, and outputs_early.tsv with an earliest delay above the latest; the
+# script must refuse both.
 # Run in this folder: python3 make_case.py
 
 
@@ -64,7 +70,7 @@ def lib(delay_offset):
     }}
     pin("q") {{
       direction : output;
-      capacitance : 0.0000;
+      capacitance : 2.5000;
       timing() {{
         related_pin : "clk";
         timing_type : rising_edge;
@@ -97,3 +103,17 @@ open("constraints.tsv", "w").write("\n".join(rows) + "\n")
 bad = [r.replace("calibration\t20\tsdc\td\tfall\t-20.0000", "calibration\t20\tsdc\td\tfall\t-21.0000")
        for r in rows]
 open("constraints_bad.tsv", "w").write("\n".join(bad) + "\n")
+
+orows = ["kind\tclock_slew\tload\tport\tedge\tdelay\ttransition"]
+for clock in (20, 60):
+    for load in (2, 20):
+        late = 300 + (clock - 20) * 0.25 + load * 1.5
+        for edge in ("rise", "fall"):
+            orows.append(f"late\t{clock}\t{load}\tq\t{edge}\t{late:.4f}\t{10 + 3 * load:.4f}")
+            orows.append(f"early\t{clock}\t{load}\tq\t{edge}\t{late - 15:.4f}\t{9 + 3 * load:.4f}")
+open("outputs.tsv", "w").write("\n".join(orows) + "\n")
+bad = [r.replace("late\t60\t20\tq\trise\t340.0000", "late\t60\t20\tq\trise\t312.0000")
+       .replace("early\t60\t20\tq\trise\t325.0000", "early\t60\t20\tq\trise\t297.0000") for r in orows]
+open("outputs_bad.tsv", "w").write("\n".join(bad) + "\n")
+bad = [r.replace("early\t20\t2\tq\tfall\t288.0000", "early\t20\t2\tq\tfall\t304.0000") for r in orows]
+open("outputs_early.tsv", "w").write("\n".join(bad) + "\n")
