@@ -195,7 +195,8 @@ handoff-abstract-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDO
 # =============================================================================
 # The tree's scripts and settings keep their places in the flow.
 HANDOFF_TREE_FILES := flow/jamuna_kvq/clock_tree.tcl flow/jamuna_kvq/clock_post.tcl flow/jamuna_kvq/clock_balance.tcl \
-                      flow/jamuna_kvq/eco_clock.tcl flow/jamuna_kvq/clock.mk flow/scripts/clock_util.tcl flow/clock.mk
+                      flow/jamuna_kvq/eco_clock.tcl flow/jamuna_kvq/eco_port_hold.tcl flow/jamuna_kvq/clock.mk \
+                      flow/scripts/clock_util.tcl flow/clock.mk
 
 $(HANDOFF_HTREE)/flow/%: flow/%
 	@mkdir -p $(@D)
@@ -256,8 +257,8 @@ handoff-fault: $(HANDOFF_WORK)/slack/flat_func_SS.tsv $(HANDOFF_ABSTRACTS)/kvq_l
 	  ^FAIL +slow view at)
 	@$(call handoff_expect_failure,top_spef_of_lane,$(call spef_check,$(HANDOFF_SPEF)/kvq_lane_SS.spef,jamuna_kvq), \
 	  ^FAIL +.*/kvq_lane_SS.spef is not the SPEF of jamuna_kvq)
-	sed '/get_ports st_\*/d' $(HANDOFF_SDC)/kvq_lane_func.sdc > $(HANDOFF_FAULT)/kvq_lane_func_no_status.sdc
-	@! grep -q 'st_\*' $(HANDOFF_FAULT)/kvq_lane_func_no_status.sdc
+	sed '/set_output_delay.*get_ports st_\*/d' $(HANDOFF_SDC)/kvq_lane_func.sdc > $(HANDOFF_FAULT)/kvq_lane_func_no_status.sdc
+	@! grep -q 'set_output_delay.*st_\*' $(HANDOFF_FAULT)/kvq_lane_func_no_status.sdc
 	@$(call handoff_expect_failure,budget_without_status,FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=kvq_lane \
 	  HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF)/kvq_lane_SS.spef \
 	  HANDOFF_SDC=$(HANDOFF_FAULT)/kvq_lane_func_no_status.sdc HANDOFF_TABLE=$(HANDOFF_FAULT)/budget.tsv \

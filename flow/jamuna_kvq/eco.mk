@@ -22,3 +22,11 @@ ECO_ROUNDS_jamuna_kvq = 2
 # mean of the top's registers, from which the top's port budgets count, some
 # 17 ps after the mean of all registers.
 export ECO_LAUNCH_CLOCK_DELAY = 0
+
+# Extra hold margin, in ps, at the slow corner on the paths from the top's
+# inputs (flow/jamuna_kvq/eco_port_hold.tcl). The top's port budgets count
+# from the register nearest the mean arrival of the registers that a run
+# sees; in run top_outputs flat timing's reference register, a lane's,
+# arrived 9.3 ps earlier at SS than the top's own, and reg_wdata[25] missed
+# hold by 2.9 ps in flat timing with 5.9 ps in the ECO's.
+export ECO_PORT_HOLD_EXTRA = 10

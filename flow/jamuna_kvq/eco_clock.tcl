@@ -92,3 +92,7 @@ foreach corner {max min} {
   note [format "H-tree taps after the ECO balance, %s: spread %.1f ps" $corner \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
+
+# Then the hold margin at SS on the paths from the top's inputs, against the
+# flat reference register (flow/jamuna_kvq/eco_port_hold.tcl).
+source $::env(FLOW_DIR)/jamuna_kvq/eco_port_hold.tcl
