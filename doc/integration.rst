@@ -22,8 +22,8 @@ Each lane has four quantizer datapaths (``QUANT_DATAPATHS`` = 4), so the
 block sustains 16 elements per cycle, one K/V beat every two cycles.
 
 The figures in these notes come from the last build of every level (run
-vt_swap for the partitions, flow at commit ``29345dd``, and run top_views
-for the top, flow at ``664fa8e``) and from the run records in runs/, which name
+vt_swap for the partitions, flow at commit ``29345dd``, and run
+top_porthold for the top, flow at ``db0d67d``) and from the run records in runs/, which name
 the run of each figure. A figure that no run has measured is marked as a
 plan figure, and one that rests on the SRAMs' typical-only timing views or
 on their power estimates from abstract models is marked as an estimate. The
@@ -205,7 +205,7 @@ through one node a shape, the first routed top had read 7.52% at the packer
 (runs/top_ir.rst).
 
 On the sustained workload, sign-off gives 258.5 mW for the block at TT
-(runs/signoff_jamuna_kvq.txt, run top_views), of which 251.4 mW are the
+(runs/signoff_jamuna_kvq.txt, run top_porthold), of which 251.4 mW are the
 partitions as their own sign-off runs measured them (four lanes at 51.95 mW
 and the packer at 43.65 mW, SRAM power estimates included). The activity
 comes from a simulation without cell delays, so glitch power is left out,
@@ -237,7 +237,7 @@ registers to SLVT (run record "The top from its ECO stage on the
 partitions' tabled views").
 
 The limits are listed below with the figures of flat timing on the final
-databases of runs vt_swap and top_views (runs/flat_timing.txt). The SRAMs
+databases of runs vt_swap and top_porthold (runs/flat_timing.txt). The SRAMs
 have typical-only views, so the figures are estimates.
 
 .. table:: Clock limits
@@ -245,18 +245,19 @@ have typical-only views, so the figures are estimates.
    ================================ ========= =========== =========== =================
    Quantity                         Limit     SS          FF          Result
    ================================ ========= =========== =========== =================
-   Insertion delay, pin to any flop 595 ps    590.3 ps    347.0 ps    met
-   Register skew, SRAMs aside       100 ps    84.0 ps     46.6 ps     met
-   Spread of the taps               20 ps     17.2 ps     8.8 ps      met
+   Insertion delay, pin to any flop 595 ps    590.3 ps    347.2 ps    met
+   Register skew, SRAMs aside       100 ps    83.9 ps     46.7 ps     met
+   Spread of the taps               20 ps     17.0 ps     8.7 ps      met
    ================================ ========= =========== =========== =================
 
 In run top_vt, with the launch registers' 45 ps offset, the latest register
 was at 625.1 ps and the skew 118.4 ps at SS. Flat timing takes a partition's
 tap at its clock pad's input and the top's at the H-tree tap buffers that
 drive its registers; the hand-off's tap report, which takes the partitions'
-clock pins, gives 15.2 ps at SS and 6.6 ps at FF (section 9). Sign-off's clock check at the top reads a mean
-register latency of 530.5 ps, skew 47.7 ps and port skew 22.1 ps, timed on
-the partitions' views (run top_views).
+clock pins, gives 15.1 ps at SS and 6.4 ps at FF (section 9). Sign-off's
+clock check at the top reads a mean register latency of 530.4 ps, skew
+45.9 ps and port skew 22.5 ps, timed on the partitions' views (run
+top_porthold).
 
 The arrivals at each stage of the tree are listed below. The runs are the
 first routed top (runs/flat_timing.txt), the top's tree step on the
@@ -285,15 +286,17 @@ as in the Jamuna-KVQ plan, section 5.4.
 The arrivals count from the ``clk`` pin, except those of the partitions'
 registers and SRAMs, which count from the partition's clock pin. The table's
 earlier runs are kept for the tree's structure; the taps of the final top
-arrive at 238.0 to 255.2 ps at SS and within 8.8 ps at FF (flat timing, run
-top_views).
+arrive at 238.1 to 255.1 ps at SS and within 8.7 ps at FF (flat timing, run
+top_porthold).
 
 The first plan's 150 ps from the pin to a tap was not reached, because of the
 unbuffered trunk and the three buffers of each branch. The ECO stage
 balances the taps and the top's register groups again on extracted
 parasitics (flow/jamuna_kvq/eco_clock.tcl): in run top_vt to 13.7 ps at SS
 and 5.5 ps at FF in its second round. In run top_views its first round also
-took the launch registers' 45 ps offset out.
+took the launch registers' 45 ps offset out, and since run top_porthold each
+round gives the paths from the top's inputs 10 ps more hold margin at SS
+(flow/jamuna_kvq/eco_port_hold.tcl, section 7.1).
 
 7 Ports
 =======
@@ -343,10 +346,15 @@ The chip must meet the following at the block's ports:
 
 The chip's registers on these interfaces should therefore be clocked at the
 block's mean port-register arrival, or the difference counted against the
-budgets. In the top of run top_views the mean register arrival was
-530.5 ps after the pin, and the port registers lay within 22.1 ps of it,
-against the 47 ps that sign-off allows
-(runs/signoff_jamuna_kvq.txt). The block's Liberty views (section 9) give
+budgets. In the top of run top_porthold the mean register arrival was
+530.4 ps after the pin, and the port registers lay within 22.5 ps of
+it, against the 47 ps that sign-off allows
+(runs/signoff_jamuna_kvq.txt). The input and output delays count from the
+register nearest that mean. The top's own runs see only the top's
+registers, and flat timing sees every register of the block: in run
+top_outputs flat timing's reference was a lane register whose early arrival
+at SS was 9.3 ps earlier than the top's, so the top's ECO keeps 10 ps more
+hold margin at SS on the paths from its inputs. The block's Liberty views (section 9) give
 its timing at the pins.
 
 7.2 Prefill engine
@@ -635,17 +643,23 @@ whole sign-off:
    ============ ============================== =====================================
    kvq_lane     SIGNOFF PASS (28 checks)       runs/signoff_kvq_lane.txt, vt_swap
    kvq_packer   SIGNOFF PASS (28 checks)       runs/signoff_kvq_packer.txt, vt_swap
-   jamuna_kvq   SIGNOFF PASS (29 checks)       runs/signoff_jamuna_kvq.txt, top_views
+   jamuna_kvq   SIGNOFF PASS (29 checks)       runs/signoff_jamuna_kvq.txt, top_porthold
    ============ ============================== =====================================
 
 Flat timing meets setup, hold, insertion, skew and tap spread at SS and FF
 in both modes (section 6). What stays open for integration, in
 signoff/pending with its figures:
 
-- The partitions' views against flat timing (section 9): their inputs read
-  within 6.4 ps, and their outputs read hold up to 23.2 ps better at SS
-  (13.7 ps at FF), with setup up to 22.3 ps better at the lane-to-packer
-  crossings. The top's sign-off times hold on these views. The block's own
-  Liberty views are written from the top timed on those views, and have not
-  been compared with flat timing.
+- The partitions' views against flat timing (section 9): every port but
+  two reads within 10 ps at SS, and every port at FF. The net from
+  ``u_lane0/out_data[13]`` to ``u_packer/ln_data[13]`` reads setup 11.1 ps
+  better on the views: a Liberty table gives the top a driver at the port,
+  and on the longest top wires the partition's own wire resistance in
+  series shows only through the table's slope. ``u_lane0/scan_out[1]``
+  reads 12.7 ps better, from the top's output budget, which counts from
+  another reference register when the partitions are views. The top's
+  sign-off reads one view a corner, so it times hold at the partitions'
+  outputs on their latest delays; flat timing meets hold at both corners.
+  The block's own Liberty views are written from the top timed on the
+  partitions' views, and have not been compared with flat timing.
 - No release: no ``make signoff`` has run from a clean checkout.

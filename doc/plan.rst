@@ -546,8 +546,8 @@ spread is built up as below.
    ====================================================== =============
 
 As built, the ECO stage takes the launch offset out (section 8.4), and
-flat timing on the top of run top_views measured a skew of 84.0 ps at SS
-and 46.6 ps at FF, with the latest register at 590.3 ps at SS.
+flat timing on the top of run top_porthold measured a skew of 83.9 ps at SS
+and 46.7 ps at FF, with the latest register at 590.3 ps at SS.
 
 The 21 ps is the lane's tree on placement parasitics, whose registers spread
 from 264.4 ps to 319.3 ps around a median of 285.5 ps (run record "Partition
@@ -1080,6 +1080,18 @@ its hold repairs added 31 hold buffers in round 1, where the change cost
 registers; flat timing then met hold at 2.1 ps (SS) and 2.4 ps (FF), with the
 skew at 84.0 ps (run record "The top from its ECO stage on the partitions'
 tabled views").
+
+The port budgets count from the register nearest the mean clock arrival,
+and the top's own runs, with the partitions as views, see only the top's
+registers. In run top_outputs flat timing's reference for the inputs was a
+lane register whose early arrival at SS was 9.3 ps earlier than the top's,
+and ``reg_wdata[25]`` read -2.9 ps of hold in flat timing against 5.9 ps in
+the ECO's own timing. Each ECO round therefore gives the endpoints of the
+paths from the top's inputs a delay cell where their hold at SS is under
+15 ps, the stage's 5 ps and 10 ps more (``ECO_PORT_HOLD_EXTRA``,
+flow/jamuna_kvq/eco_port_hold.tcl); at FF the two runs agreed. In run
+top_porthold that took 16 delay cells, and flat timing met hold at 5.8 ps
+(SS) and 2.9 ps (FF) (run record "Partition outputs timed at the port").
 
 In the first routed top the worst hold paths were elsewhere. The top's
 misses at FF were scan hops out of the launch registers (-6.6 ps,

@@ -61,7 +61,10 @@ The top_views rows are the top's ECO, threshold swap and final stages again
 on the partitions' tabled views of run views_tables (runs/top_views.rst):
 the ECO stage's two rounds (stage's figures after each reroute), the
 threshold swap with its clock step (its report sessions) and the final
-database with the sign-off run's slack and hold.
+database with the sign-off run's slack and hold. The top_outputs and
+top_porthold rows are the same stages on the views whose outputs are timed
+at the port (run views_outputs, runs/views_outputs.rst), the second with
+10 ps more hold margin at SS on the top's input paths.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -138,6 +141,14 @@ top_views          jamuna_kvq 5_5   -8.4     -25.5    -4.5       -        0     
 top_views          jamuna_kvq 5_5   -17.5    -72.1    +2.4       -        0      -
 top_views          jamuna_kvq 5_7   +7.6     0        +2.2 (FF)  -        -      -
 top_views          jamuna_kvq 6     +7.6     0        +2.2       -        0      2,681.4
+top_outputs        jamuna_kvq 5_5   -10.4    -26.0    -3.3       -        0      -
+top_outputs        jamuna_kvq 5_5   -14.5    -53.9    +3.0       -        0      -
+top_outputs        jamuna_kvq 5_7   +6.3     0        +2.9 (FF)  -        -      -
+top_outputs        jamuna_kvq 6     +6.8     0        +2.9       -        0      2,682.5
+top_porthold       jamuna_kvq 5_5   -10.8    -22.5    -2.8       -        0      -
+top_porthold       jamuna_kvq 5_5   -14.1    -54.1    +2.6       -        0      -
+top_porthold       jamuna_kvq 5_7   +5.4     0        +2.7 (FF)  -        -      -
+top_porthold       jamuna_kvq 6     +5.8     0        +2.7        -        0      2,684.2
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs
@@ -173,6 +184,10 @@ top scan flush     final netlists of top_vt (top) and vt_swap      make scan-flu
                    (partitions): 12 chains, 4,287 top flops, two   SIM_STAGE=6_final
                    flushes around a capture pass
 top scan flush     final netlists of top_views (top, 25 SLVT       make scan-flush-jamuna_kvq
+                   cells) and vt_swap (partitions): 12 chains,     SIM_STAGE=6_final
+                   4,287 top flops, two flushes around a capture
+                   pass
+top scan flush     final netlists of top_porthold (top, 19 SLVT    make scan-flush-jamuna_kvq
                    cells) and vt_swap (partitions): 12 chains,     SIM_STAGE=6_final
                    4,287 top flops, two flushes around a capture
                    pass

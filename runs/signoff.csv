@@ -4,19 +4,19 @@ jamuna_kvq,bench_datapaths,4
 jamuna_kvq,bench_elements_per_cycle,16
 jamuna_kvq,bench_elements_per_cycle_after_pause,16
 jamuna_kvq,bench_elements_per_cycle_burst,16
-jamuna_kvq,cell_area_um2,2682.53
+jamuna_kvq,cell_area_um2,2684.19
 jamuna_kvq,core_area_um2,111041
 jamuna_kvq,die_area_um2,111041
 jamuna_kvq,elements_per_datapath,4
 jamuna_kvq,excepted_endpoints,0
 jamuna_kvq,exceptions,2
-jamuna_kvq,hold_slack_ns,0.002875
+jamuna_kvq,hold_slack_ns,0.002745
 jamuna_kvq,period_ns,0.943
-jamuna_kvq,power_mw,258.485
-jamuna_kvq,setup_slack_ns,0.006827
+jamuna_kvq,power_mw,258.484
+jamuna_kvq,setup_slack_ns,0.005833
 jamuna_kvq,synth_cells,11153
 jamuna_kvq,timed_endpoints,23778
-jamuna_kvq,wire_length_um,291242
+jamuna_kvq,wire_length_um,291240
 kvq_lane,bench_cycles,12692
 kvq_lane,bench_datapaths,4
 kvq_lane,bench_elements_per_cycle,16

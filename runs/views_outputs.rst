@@ -186,6 +186,64 @@ timing). In run top_views flat hold passed everywhere (worst +2.1 ps at SS); the
 reference register moves with every tree, here by 9.3 ps against the
 top's own.
 
+5 Hold margin at SS on the top's input paths (run top_porthold)
+===============================================================
+
+The flat hold miss of section 4 is the port budgets' reference, not the
+views: the top's flow and sign-off see only the top's registers, flat
+timing all of them, and each counts the input delays from the register
+nearest the mean arrival that it sees. The miss was at SS only; at FF the
+two runs agreed. The top's ECO therefore gives every endpoint of a path
+from an input whose hold slack at the slow corner is under 15 ps (the
+stage's 5 ps and ``ECO_PORT_HOLD_EXTRA`` = 10 ps, flow/jamuna_kvq/eco.mk)
+a delay cell, the smallest that reaches 15 ps at SS while setup keeps zero
+or more (flow/jamuna_kvq/eco_port_hold.tcl, sourced after the H-tree
+balance of each round). Tried first on the final database of run
+top_outputs, it put six HB cells on the register port's inputs, with setup
+unchanged. The partitions' shared ECO scripts are untouched, so only the
+top's ECO stage ran again (flow commit ``db0d67d``, 12 threads, 80
+minutes from the ECO's extraction to the final stage):
+
+.. code-block:: text
+
+   round 1  port hold  14 delay cells (reset_sampled_n, hit_*, request_wdata[*])
+            hold       hold WNS +5.0 ps | after reroute setup -10.8 ps, hold -2.8 ps (32 min, 0 markers)
+   round 2  port hold  2 delay cells
+            hold       hold WNS +5.0 ps | after reroute setup -14.1 ps, hold +2.6 ps (29 min, 0 markers)
+   threshold swap      slow setup -14.1 -> +5.4 ps (14 cells to SLVT), slow hold +12.9 ps, fast hold +2.7 ps
+   clock step          latest register 587.3 ps (5 clock cells to SLVT)
+
+Flat timing on the final netlists and parasitics passes every mode and
+corner:
+
+.. code-block:: text
+
+                      func SS    func FF    shift SS    shift FF
+   setup WNS          +6.1 ps    +147.0 ps  +5,497.8 ps +5,675.5 ps
+   hold WNS           +5.8 ps    +2.9 ps    +5.8 ps     +2.9 ps
+   latest register    590.3 ps   347.2 ps   590.3 ps    347.2 ps
+   register skew      83.9 ps    46.7 ps    83.9 ps     46.7 ps
+   tap spread         17.0 ps    8.7 ps     17.0 ps     8.7 ps
+
+Sign-off (``signoff run signoff/jamuna_kvq.toml -j 10 --record``, at
+``db0d67d``, runs/signoff_jamuna_kvq.txt): SIGNOFF PASS, all 29 checks,
+with setup +5.8 ps (SS), hold +2.7 ps (FF) and +13.1 ps (SS), IR drop
+0.878% (6.15 mV, an estimate), mean clock latency 530.4 ps, skew 45.9 ps,
+port skew 22.5 ps and 258.5 mW at TT (an estimate). ``make checks`` passes
+on the final databases: hold cells 7.89% of the top's cell area and 7.86% of
+the block's, SLVT 0.11% of the top's cells (19) and 0.03% of the block's,
+M7 free and reserved 33.86%, IR split VDD 1.660% and VSS 1.652% against
+2.5%.
+
+The scan flush passes on the final netlist (12 chains, two flushes around
+a capture). ``make handoff`` builds every view; the taps spread 15.1 ps at
+SS and 6.4 ps at FF at the partitions' clock pins. The abstract check has
+three port entries outside 10 ps at SS and none at FF:
+``u_lane0/out_data[13]`` and ``u_packer/ln_data[13]`` (one net, setup
+11.1 ps better on the views, section 3), and ``u_lane0/scan_out[1]`` (setup
+12.7 ps better; its path ends at the top's ``scan_out[1]``, whose output
+budget counts from the reference register, section 4).
+
 6 The hand-off's bad-input run
 ==============================
 

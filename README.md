@@ -13,7 +13,8 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 <img src="runs/kvq_packer_routed.png" width="60" alt="Routed packer with its four page buffer banks">
 
 **Status: every level gives SIGNOFF PASS in its own sign-off run, and flat
-timing passes; the hand-off's abstract check fails, and no release is made.** The RTL is frozen at commit `094d0a5`, and has
+timing passes; the hand-off's abstract check fails on two nets by at most
+2.7 ps beyond its tolerance, and no release is made.** The RTL is frozen at commit `094d0a5`, and has
 changed since only in simulation-only assertion code (commit `f4746f7`,
 netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
 (1.287:1), with the lane at 139.536 x 129.600 um and the packer at
@@ -31,19 +32,20 @@ with setup +6.4 ps and hold +2.8 ps at the worst corner and mode
 
 The top was rebuilt on those partitions' views in run top_vt
 (runs/top_vt.rst), and its ECO, threshold swap and final stages ran again in
-run top_views (runs/top_views.rst) on the partitions' new views, whose input
-constraints carry the partitions' derates and are tables over the input and
-clock pin transitions (runs/views_tables.rst), with the launch registers'
-45 ps offset taken out in the ECO and the clock buffers above the five
-latest registers swapped to SLVT. **The top gives SIGNOFF PASS**, all 29 checks,
-on the flow at commit `664fa8e`: setup +7.6 ps and hold +2.2 ps at the worst
-corner and mode, timed on the partitions' views (runs/signoff_jamuna_kvq.txt).
-Flat timing, with the partitions' netlists in place of their views, passes
-at SS and FF in both modes: setup +6.1 ps, hold +2.1 ps, latest register
-590.3 ps against 595 ps, register skew 84.0 ps against 100 ps
+run top_views (runs/top_views.rst) on views whose input constraints carry
+the partitions' derates as tables (runs/views_tables.rst), and in runs
+top_outputs and top_porthold (runs/views_outputs.rst) on views whose outputs
+are timed at the port with the partition's own wire, the last with 10 ps
+more hold margin at SS on the paths from the top's inputs. **The top gives
+SIGNOFF PASS**, all 29 checks, on the flow at commit `db0d67d`: setup
++5.8 ps and hold +2.7 ps at the worst corner and mode, timed on the
+partitions' views (runs/signoff_jamuna_kvq.txt). Flat timing, with the
+partitions' netlists in place of their views, passes at SS and FF in both
+modes: setup +6.1 ps, hold +5.8 ps at SS and +2.9 ps at FF, latest register
+590.3 ps against 595 ps, register skew 83.9 ps against 100 ps
 (runs/flat_timing.txt). The own checks (`make checks`) and the scan flush
-pass. The abstract check of the hand-off views still fails on the
-partitions' outputs (below), and no
+pass. The abstract check of the hand-off views fails on three port entries
+at SS, all within 2.7 ps of its 10 ps tolerance (below), and no
 `make signoff` has run from a clean checkout, so no release is made.
 
 ## Targets and results
@@ -55,28 +57,27 @@ estimates.
 
 | Target | Limit | Lane | Packer | Top | Source |
 |---|---|---|---|---|---|
-| Setup WNS, SS | >= 0 ps | +4.1 ps (sign-off, vt_swap) | +6.4 ps (sign-off, vt_swap) | +7.6 ps on the partitions' views (sign-off, top_views); +6.1 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
-| Hold WNS, SS and FF | >= 0 ps | +3.6 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.8 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.2 ps worst of SS, TT and FF (sign-off, top_views); flat +2.1 ps SS, +2.4 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
+| Setup WNS, SS | >= 0 ps | +4.1 ps (sign-off, vt_swap) | +6.4 ps (sign-off, vt_swap) | +5.8 ps on the partitions' views (sign-off, top_porthold); +6.1 ps flat | runs/signoff_*.txt, runs/flat_timing.txt |
+| Hold WNS, SS and FF | >= 0 ps | +3.6 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.8 ps worst of SS, TT and FF (sign-off, vt_swap) | +2.7 ps worst of SS, TT and FF (sign-off, top_porthold); flat +5.8 ps SS, +2.9 ps FF | runs/signoff_*.txt, runs/flat_timing.txt |
 | Port budgets (K/V 425, credit 470, egress 515, register 375 ps) | as stated | constrained | constrained | constrained | flow/sdc, early sign-off in CI |
 | Utilization at RTL freeze | lane 55%, packer 52% | 54.51% | 51.85% | | make check-utilization |
 | Plain channels | <= 12 um | | | 11.664 um, all four | make check-channels |
 | Outline | about 1.3:1 | 139.536 x 129.600 um | 65.664 x 293.760 um | 378.000 x 293.760 um, 1.287:1 | doc/plan.rst, section 6.4 |
-| Clock insertion | <= 595 ps | 317.4 ps (sign-off, vt_swap) | 298.4 ps (sign-off, vt_swap) | 530.5 ps (sign-off, top_views); 590.3 ps SS, 347.0 ps FF, flat, latest register | runs/signoff_*.txt, runs/flat_timing.txt |
-| Skew | <= 100 ps | 63.5 ps, port skew 38.5 ps (sign-off, vt_swap) | 32.9 ps, port skew 13.4 ps (sign-off, vt_swap) | 47.7 ps, port skew 22.1 ps (sign-off, top_views); 84.0 ps SS, 46.6 ps FF flat | runs/signoff_*.txt, runs/flat_timing.txt |
-| Tap-to-tap spread | <= 20 ps, both corners | | | 17.2 ps SS, 8.8 ps FF flat (top_views); 15.2 ps SS, 6.6 ps FF at the partitions' clock pins (make handoff) | runs/flat_timing.txt |
-| Hold buffers | <= 10% of cell area | 7.65% (final, vt_swap) | 9.09% (final, vt_swap) | 7.84% (final, top_views); block 7.86% | make check-hold-buffers, runs/hold_buffers.rst |
-| SLVT share | <= 32% of cells | 0.03% (15 cells, vt_swap) | 0.01% (2 cells, vt_swap) | 0.14% (25 cells, top_views); block 0.03% | make check-vt-mix |
-| M7 reservation | one third free | | | 33.86% (final, top_views) | make check-m7-reservation |
-| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV, vt_swap), estimate | 0.322% (2.25 mV, vt_swap), estimate | 0.881% (6.17 mV, top_views), estimate; with the lane, VDD 1.664% and VSS 1.655% against 2.5% (make check-ir-split) | runs/signoff_*.txt |
+| Clock insertion | <= 595 ps | 317.4 ps (sign-off, vt_swap) | 298.4 ps (sign-off, vt_swap) | 530.4 ps (sign-off, top_porthold); 590.3 ps SS, 347.2 ps FF, flat, latest register | runs/signoff_*.txt, runs/flat_timing.txt |
+| Skew | <= 100 ps | 63.5 ps, port skew 38.5 ps (sign-off, vt_swap) | 32.9 ps, port skew 13.4 ps (sign-off, vt_swap) | 45.9 ps, port skew 22.5 ps (sign-off, top_porthold); 83.9 ps SS, 46.7 ps FF flat | runs/signoff_*.txt, runs/flat_timing.txt |
+| Tap-to-tap spread | <= 20 ps, both corners | | | 17.0 ps SS, 8.7 ps FF flat (top_porthold); 15.1 ps SS, 6.4 ps FF at the partitions' clock pins (make handoff) | runs/flat_timing.txt |
+| Hold buffers | <= 10% of cell area | 7.65% (final, vt_swap) | 9.09% (final, vt_swap) | 7.89% (final, top_porthold); block 7.86% | make check-hold-buffers, runs/hold_buffers.rst |
+| SLVT share | <= 32% of cells | 0.03% (15 cells, vt_swap) | 0.01% (2 cells, vt_swap) | 0.11% (19 cells, top_porthold); block 0.03% | make check-vt-mix |
+| M7 reservation | one third free | | | 33.86% (final, top_porthold) | make check-m7-reservation |
+| Static IR drop | 1.0% / 1.0% / 1.5%, 2.5% per rail | 0.819% (5.73 mV, vt_swap), estimate | 0.322% (2.25 mV, vt_swap), estimate | 0.878% (6.15 mV, top_porthold), estimate; with the lane, VDD 1.660% and VSS 1.652% against 2.5% (make check-ir-split) | runs/signoff_*.txt |
 | Coverage | 90% of lines and branches | 100%, 99.6% | 100%, 100% | 100%, 99.7% | CI (signoff coverage) |
 | Throughput | 4 elements per cycle per datapath (>= 3.98) | | | 16.000 at 4 datapaths (4.000) | bench run workload |
 | Size | plan as restated from synthesis: 43,824 / 24,736 / 11,158 cells synthesized | 42,895 placed (rebuild) | 25,947 placed | 12,869 placed | doc/plan.rst, section 1.1 |
 
 The partitions' figures (run vt_swap) come from the flow at commit
-`29345dd`, and the top's (run top_views) from the flow at `664fa8e` (its
+`29345dd`, and the top's (run top_porthold) from the flow at `db0d67d` (its
 floorplan to detailed route ran in run top_vt at `ef9f808`, whose files for
-those stages are the same, and its first ECO round at `54c3af1`, whose
-round-1 code is the same), with the sign-off runs recorded in runs/. Figures
+those stages are the same), with the sign-off runs recorded in runs/. Figures
 that rest on the SRAMs' typical-only views or on their abstract power
 models are estimates.
 
@@ -273,18 +274,49 @@ Closed in runs views_tables and top_views, on routed databases:
   and the scan flush passes on the top's final netlist (12 chains, two
   flushes around a capture).
 
+Closed in runs views_outputs, top_outputs and top_porthold, on routed
+databases (runs/views_outputs.rst):
+
+* Each partition output's clock-to-output delay and transition are measured
+  at the port with the partition's own wire from its driver in the path,
+  over the load beyond the port, the latest into the view and the earliest
+  into an early view read with `read_liberty -min`
+  (flow/scripts/views_timing.tcl, section 4). `write_timing_model` had
+  modelled each output as its driver standing at the port; the packer's
+  `ln_ready[0]` driver sits behind 1.27 kohm of its own wire, and the top
+  read the lane-to-packer crossings up to 22.3 ps better than flat timing.
+  The abstract check went from 1,556 of 3,826 ports outside 10 ps at SS and
+  468 at FF to 3 at SS and none at FF. `make view-tables-check` (in CI)
+  sees the table writer refuse a delay that falls as the load grows and an
+  earliest delay above the latest.
+* A trap of OpenSTA found on the way: a load set on a port after the net has
+  been timed replaces the net by a lumped capacitance (408.6 ps against
+  429.6 ps at `ln_ready[0]` with 23 fF); the views stage reads the SPEF
+  again after each load and stops if the nets come out lumped.
+* The top's ECO gives the paths from the top's inputs 10 ps more hold margin
+  at SS (flow/jamuna_kvq/eco_port_hold.tcl): the port budgets count from the
+  register nearest the mean clock arrival, which in flat timing was a lane
+  register 9.3 ps earlier than the top's own, and flat hold read -2.9 ps at
+  `reg_wdata[25]` in run top_outputs. In run top_porthold flat hold is
+  +5.8 ps at SS and +2.9 ps at FF.
+* `make handoff-fault` passes again: its status-budget case had stopped on a
+  guard that a later `set_load` line tripped.
+* `signoff run --release` gives SIGNOFF PASS on both partitions
+  (runs/signoff_release_partitions.txt).
+
 Open (signoff/pending lists the misses with their figures):
 
-* The abstract check of `make handoff` fails on the partitions' outputs and
-  the crossings between them: 1,556 of 3,826 ports outside 10 ps at SS and
-  468 at FF. The partitions' outputs read hold 9 to 23 ps better on the
-  views than in flat timing at SS (up to 13.7 ps at FF), because a Liberty
-  arc carries one clock-to-output delay for early and late paths and
-  `write_timing_model` fills it from the latest; a second, earliest arc
-  changed nothing in OpenSTA. The lane-to-packer crossings read setup up to
-  22.3 ps better, not explained yet (runs/top_views.rst, section 4). The
-  top's sign-off times hold on these views; flat timing, which does not use
-  them, meets hold at both corners.
+* The abstract check of `make handoff` fails on two nets at SS, within
+  2.7 ps beyond its 10 ps tolerance, and passes at FF
+  (runs/views_outputs.rst, section 5). On `u_lane0/out_data[13]` to
+  `u_packer/ln_data[13]` the views read setup 11.1 ps better than flat
+  timing: a Liberty table gives the top a driver at the port, and on the
+  longest top wires the partition's own wire resistance, in series, shows
+  only through the table's slope. On `u_lane0/scan_out[1]` (12.7 ps) the
+  difference is the top's output budget, which counts from another
+  reference register when the partitions are views. The top's sign-off
+  times hold at the partitions' outputs on the views' latest delays, since
+  it reads one view a corner; flat timing meets hold at both corners.
 * Detailed routing of the partitions still starts with 10,000 to 16,000
   pin-access markers on M2, and a full route of the lane takes about an
   hour (runs/route_time.rst).
