@@ -192,8 +192,9 @@ top's own.
 The flat hold miss of section 4 is the port budgets' reference, not the
 views: the top's flow and sign-off see only the top's registers, flat
 timing all of them, and each counts the input delays from the register
-nearest the mean arrival that it sees. The miss was at SS only; at FF the
-two runs agreed. The top's ECO therefore gives every endpoint of a path
+nearest the mean arrival that it sees. The miss was at SS only; at FF flat
+timing read +2.9 ps and the ECO's own timing of the same final database
+3.0 ps at the worst input path (``kv_data[82]``). The top's ECO therefore gives every endpoint of a path
 from an input whose hold slack at the slow corner is under 15 ps (the
 stage's 5 ps and ``ECO_PORT_HOLD_EXTRA`` = 10 ps, flow/jamuna_kvq/eco.mk)
 a delay cell, the smallest that reaches 15 ps at SS while setup keeps zero
