@@ -301,8 +301,11 @@ databases (runs/views_outputs.rst):
   +5.8 ps at SS and +2.9 ps at FF.
 * `make handoff-fault` passes again: its status-budget case had stopped on a
   guard that a later `set_load` line tripped.
-* `signoff run --release` gives SIGNOFF PASS on both partitions
-  (runs/signoff_release_partitions.txt).
+* `signoff run --release` gives SIGNOFF PASS at every level on the final
+  databases of runs vt_swap and top_porthold
+  (runs/signoff_release_partitions.txt, runs/signoff_release_jamuna_kvq.txt).
+  These runs are on the session's databases, not on a `make signoff` from
+  a clean checkout, so they make no release.
 
 Open (signoff/pending lists the misses with their figures):
 
