@@ -5,8 +5,11 @@
 FLOW_HOME  ?= /opt/orfs/flow
 BUILD      := $(CURDIR)/build
 
-# Two levels side by side (make -j2) take NUM_CORES=4 each.
+# Two levels side by side (make -j2) take NUM_CORES=4 each. A level's own
+# NUM_CORES_<level>, where given, overrides NUM_CORES for that level's
+# tools; results repeat exactly at the same count of threads.
 NUM_CORES  ?= 8
+level_cores = $(or $(NUM_CORES_$(1)),$(NUM_CORES))
 PARTITIONS := kvq_lane kvq_packer
 LEVELS     := $(PARTITIONS) jamuna_kvq
 
@@ -28,7 +31,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RTL_FILES='$(RTL_FILES)' \
+       NUM_CORES=$(call level_cores,$(1)) DONT_USE_CELLS='$(DONT_USE)' RTL_FILES='$(RTL_FILES)' \
        BUILD_DIR=$(BUILD)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -115,7 +118,7 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.sum
 	  RUN_LOG_NAME_STEM=3_6_check CHECK_STAGE=3_place
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_summary
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(call results,$*) LAYOUT_IMAGE=$(CURDIR)/runs/$*_placed.png \
-	  openroad -gui -no_init -threads $(NUM_CORES) flow/scripts/layout_image.tcl > $(BUILD)/$*/layout_image.log 2>&1
+	  openroad -gui -no_init -threads $(call level_cores,$*) flow/scripts/layout_image.tcl > $(BUILD)/$*/layout_image.log 2>&1
 	klayout -b -r flow/scripts/shrink_image.py -rd image=$(CURDIR)/runs/$*_placed.png
 	touch $@
 
@@ -214,7 +217,7 @@ $(BUILD)/%/final.sum: $(BUILD)/%/vt.done FORCE
 $(BUILD)/%/final.done: $(BUILD)/%/final.sum
 	$(call orfs,$*) ASAP7_USE_VT='LVT SLVT' do-final do-gds
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(call results,$*) LAYOUT_IMAGE=$(CURDIR)/runs/$*_routed.png \
-	  LAYOUT_ODB=6_final.odb openroad -gui -no_init -threads $(NUM_CORES) flow/scripts/layout_image.tcl \
+	  LAYOUT_ODB=6_final.odb openroad -gui -no_init -threads $(call level_cores,$*) flow/scripts/layout_image.tcl \
 	  > $(BUILD)/$*/layout_image_routed.log 2>&1
 	klayout -b -r flow/scripts/shrink_image.py -rd image=$(CURDIR)/runs/$*_routed.png
 	touch $@

@@ -3,20 +3,33 @@
 # -----------------------------------------------------------------------------
 
 SIGNOFF_RUN_JOBS ?= 8
+# Jobs of one level's run: SIGNOFF_RUN_JOBS_<level>, where given.
+signoff_jobs = $(or $(SIGNOFF_RUN_JOBS_$(1)),$(SIGNOFF_RUN_JOBS))
+# Added to every level's run: SIGNOFF_RUN_FLAGS=--release gives the release
+# bars in the same runs.
+SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-levels signoff-scripts
 
 # =============================================================================
 # Sign-off runs
 # =============================================================================
-# Each level runs whole into build/signoff/LEVEL, where the top's check of
-# its partitions finds their verdicts. Every run goes ahead, and the target
-# fails at the end if any of them did not pass.
-signoff-levels: $(addprefix $(BUILD)/,$(addsuffix /final.done,$(LEVELS)))
+# Each level runs whole into build/signoff/LEVEL. A partition's run starts
+# once its own final stage is done, so that under make -j2 it goes on while
+# the top is built; the top's run follows its partitions' runs, since its
+# check of its partitions reads their verdicts there. Every run goes ahead
+# (a run's recipe does not fail), and the target fails at the end if any of
+# them did not pass.
+signoff-run-%: $(BUILD)/%/final.done FORCE
+	@signoff run signoff/$*.toml -j $(call signoff_jobs,$*) $(SIGNOFF_RUN_FLAGS) \
+	  > $(BUILD)/signoff_$*.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff_$*.log
+
+signoff-run-jamuna_kvq: $(addprefix signoff-run-,$(PARTITIONS))
+
+signoff-levels: $(addprefix signoff-run-,$(LEVELS))
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_$$level.log 2>&1; \
-	  tail -n 1 $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q "SIGNOFF PASS" || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF:$$failed"; exit 1; fi

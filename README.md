@@ -345,7 +345,7 @@ PASS is signed off.
 | flow/scripts/rc_compare.tcl | global-route parasitic estimates against the extracted SPEF of a routed level, by net, layer and endpoint (runs/parasitics.rst) |
 | flow/scripts/congestion_probe.tcl | a short global route of a stage database with its overflow report and one congestion picture a layer (runs/top_congestion.rst) |
 | `make views-LEVEL` | a partition's LEF and one Liberty view a corner (slow, fast, typical), each corner in a session of its own |
-| `make signoff` | rebuilds every level to GDS, runs `signoff run` whole at every level, then the own scripts below; outside CI |
+| `make signoff` | rebuilds every level to GDS, runs `signoff run` whole at every level (each partition's run as soon as its final stage is done, the top's after them), then the own scripts below; outside CI. The release run: `make -j2 signoff NUM_CORES_kvq_lane=9 NUM_CORES_kvq_packer=6 NUM_CORES_jamuna_kvq=12 SIGNOFF_RUN_JOBS_kvq_lane=3 SIGNOFF_RUN_JOBS_kvq_packer=6 SIGNOFF_RUN_JOBS_jamuna_kvq=12 SIGNOFF_RUN_FLAGS=--release` from a clean checkout (threads pinned by level; `--release` adds the release bars to each level's run), then `make handoff` |
 | `make checks`, `make checks-fault` | utilization, channels, hold-buffer area, Vt mix, M7 reservation and IR split; the second proves that each rejects its bad input |
 | `make flat-timing`, `make flat-timing-fault` | flat timing of the assembled design in OpenSTA at SS and FF in both modes, with clock insertion, skew and tap spread |
 | `make scan-flush`, `make scan-flush-fault` | the scan shift simulation through all 12 chains, per level and on the whole top |
