@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # stage_times.py  When each stage of a build ran, from its marker files
 # -----------------------------------------------------------------------------
-# Usage: stage_times.py BUILD_DIR START_EPOCH
+# Usage: stage_times.py [--partial] BUILD_DIR START_EPOCH
 #
 # Each stage of the Makefile writes BUILD/LEVEL/STAGE.sum (the checksum of its
 # inputs) just before it runs and touches BUILD/LEVEL/STAGE.done once it has
@@ -16,7 +16,9 @@
 #
 # It stops with an error when a stage's marker is missing or a stage ends
 # before it starts, so that a build that stopped part-way cannot read as a
-# whole one. A build that stopped and went on again later is told by a gap:
+# whole one. With --partial, for a build still running or stopped, a stage
+# or run not finished is listed as such, with its start where it has one,
+# and the table is headed as partial. A build that stopped and went on again later is told by a gap:
 # the table shows when each stage ran, not why it waited.
 import os
 import pathlib
@@ -27,39 +29,55 @@ STAGES = ("synth", "floorplan", "place", "cts", "route", "eco", "vt", "final", "
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: stage_times.py BUILD_DIR START_EPOCH")
-    build = pathlib.Path(sys.argv[1])
-    start = float(sys.argv[2])
+    args = sys.argv[1:]
+    partial = "--partial" in args
+    args = [a for a in args if a != "--partial"]
+    if len(args) != 2:
+        raise SystemExit("usage: stage_times.py [--partial] BUILD_DIR START_EPOCH")
+    build = pathlib.Path(args[0])
+    start = float(args[1])
+
+    def unfinished(what):
+        if not partial:
+            raise SystemExit(f"stage_times: {what}")
+
     rows = []
     for level in LEVELS:
         for stage in STAGES:
             begin = build / level / f"{stage}.sum"
             end = build / level / f"{stage}.done"
-            for marker in (begin, end):
-                if not marker.is_file():
-                    raise SystemExit(f"stage_times: no {marker}")
-            t0 = begin.stat().st_mtime
-            t1 = end.stat().st_mtime
-            if t1 < t0:
+            t0 = begin.stat().st_mtime if begin.is_file() else None
+            t1 = end.stat().st_mtime if end.is_file() else None
+            if t0 is None or t1 is None:
+                unfinished(f"no {begin if t0 is None else end}")
+            elif t1 < t0:
                 raise SystemExit(f"stage_times: {level} {stage} ends before it starts")
             rows.append((level, stage, t0, t1))
         log = build / f"signoff_{level}.log"
-        if not log.is_file():
-            raise SystemExit(f"stage_times: no {log}")
-        files = [f for f in (build / "signoff" / level).rglob("*") if f.is_file()]
-        if not files:
-            raise SystemExit(f"stage_times: no files of the sign-off run in {build / 'signoff' / level}")
-        t0 = min(f.stat().st_mtime for f in files)
-        t1 = log.stat().st_mtime
-        if t1 < t0 or t0 < (build / level / "final.done").stat().st_mtime:
+        folder = build / "signoff" / level
+        files = [f for f in folder.rglob("*") if f.is_file()] if folder.is_dir() else []
+        t0 = min(f.stat().st_mtime for f in files) if files else None
+        t1 = log.stat().st_mtime if log.is_file() else None
+        final = build / level / "final.done"
+        if t0 is None or t1 is None or not final.is_file():
+            unfinished(f"no finished sign-off run of {level} ({log}, {folder})")
+            t1 = None
+        elif t1 < t0 or t0 < final.stat().st_mtime:
             raise SystemExit(f"stage_times: the sign-off run of {level} is not between its final stage and its verdict")
         rows.append((level, "signoff run", t0, t1))
+    if partial:
+        print("partial: stages and runs without an end had not finished when this table was made")
     print(f"{'level':<12} {'stage':<12} {'start min':>9} {'end min':>9} {'length min':>10}")
+
+    def minutes(t):
+        return f"{(t - start) / 60:9.1f}" if t is not None else f"{'-':>9}"
+
     for level, stage, t0, t1 in rows:
-        print(f"{level:<12} {stage:<12} {(t0 - start) / 60:9.1f} {(t1 - start) / 60:9.1f} {(t1 - t0) / 60:10.1f}")
-    last = max(t1 for _, _, _, t1 in rows)
-    print(f"last sign-off run or stage ended {(last - start) / 60:.1f} min after the start")
+        length = f"{(t1 - t0) / 60:10.1f}" if t0 is not None and t1 is not None else f"{'-':>10}"
+        print(f"{level:<12} {stage:<12} {minutes(t0)} {minutes(t1)} {length}")
+    ends = [t1 for _, _, _, t1 in rows if t1 is not None]
+    if ends:
+        print(f"last finished stage or run ended {(max(ends) - start) / 60:.1f} min after the start")
 
 
 if __name__ == "__main__":
