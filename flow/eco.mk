@@ -31,3 +31,8 @@ export ECO_PORT_DRIVER  = BUFx4_ASAP7_75t_L
 # The stage's attempts after DRT-1231 serve a level that lists a round as
 # incremental.
 export ECO_FULL_ROUNDS = 1 2 3
+
+# A reroute must end with no router marker: the nets that its markers name
+# are routed again, every other wire kept, up to this many times, and then
+# the stage stops (flow/scripts/eco_drc_repair.tcl).
+export ECO_DRC_ATTEMPTS = 3

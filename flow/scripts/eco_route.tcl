@@ -62,12 +62,16 @@ if {[info exists ::env(ECO_CLEAR_WIRES)] && $::env(ECO_CLEAR_WIRES) ne ""} {
   note "every signal wire cleared ($cleared nets) after the incremental reroute stopped"
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
+set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 set start [clock seconds]
 detailed_route {*}$route_args
 set violations [detailed_route_num_drvs]
 note "reroute: [expr {([clock seconds] - $start) / 60}] min, router violations: $violations"
+# No router violation may stand (flow/scripts/eco_drc_repair.tcl).
+source $::env(FLOW_DIR)/scripts/eco_drc_repair.tcl
+eco_drc_repair $violations $drc_report $route_args
 if {![design_is_routed]} {
   note "FAIL: nets are left open after the reroute"
   close $report
