@@ -64,7 +64,12 @@ threshold swap with its clock step (its report sessions) and the final
 database with the sign-off run's slack and hold. The top_outputs and
 top_porthold rows are the same stages on the views whose outputs are timed
 at the port (run views_outputs, runs/views_outputs.rst), the second with
-10 ps more hold margin at SS on the top's input paths.
+10 ps more hold margin at SS on the top's input paths. The release_run rows
+are the partitions of the first ``make signoff`` from a clean checkout
+(runs/release_run.rst): the ECO stage's figures after its last reroute, with
+the router's markers, and the final databases with the sign-off run's slack
+and hold; the packer's 6 row carries the four markers that its sign-off run
+failed on (routing and LVS).
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -149,6 +154,10 @@ top_porthold       jamuna_kvq 5_5   -10.8    -22.5    -2.8       -        0     
 top_porthold       jamuna_kvq 5_5   -14.1    -54.1    +2.6       -        0      -
 top_porthold       jamuna_kvq 5_7   +5.4     0        +2.7 (FF)  -        -      -
 top_porthold       jamuna_kvq 6     +5.8     0        +2.7        -        0      2,684.2
+release_run        kvq_lane   5_5   -9.9     -24.5    +2.2       -        0      -
+release_run        kvq_lane   6     +4.1     0        +3.6       -        0      7,398.8
+release_run        kvq_packer 5_5   +4.6     0        +2.6       -        4      -
+release_run        kvq_packer 6     +6.5     0        +3.1       -        4      5,023.7
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

@@ -9,7 +9,7 @@
 # finished, so that in a build that started empty a stage ran from the first
 # file's date to the second's. A level's sign-off run writes
 # BUILD/signoff/LEVEL/, which it empties first, and BUILD/signoff_LEVEL.log,
-# whose date is its verdict's; its start is taken as the date of the
+# which ends on its verdict line and then has the verdict's date; its start is taken as the date of the
 # earliest file in that folder, since the first files come seconds in. The
 # table gives each stage's start and end in minutes from START_EPOCH (the
 # moment the build was started) and its length.
@@ -57,7 +57,10 @@ def main():
         folder = build / "signoff" / level
         files = [f for f in folder.rglob("*") if f.is_file()] if folder.is_dir() else []
         t0 = min(f.stat().st_mtime for f in files) if files else None
-        t1 = log.stat().st_mtime if log.is_file() else None
+        # A run has finished once its log ends on its verdict line.
+        verdict = log.is_file() and log.read_text().rstrip().splitlines()[-1:] != [] and \
+            log.read_text().rstrip().splitlines()[-1].startswith("SIGNOFF ")
+        t1 = log.stat().st_mtime if verdict else None
         final = build / level / "final.done"
         if t0 is None or t1 is None or not final.is_file():
             unfinished(f"no finished sign-off run of {level} ({log}, {folder})")

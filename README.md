@@ -14,7 +14,12 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 
 **Status: every level gives SIGNOFF PASS in its own sign-off run, and flat
 timing passes; the hand-off's abstract check fails on two nets by at most
-2.7 ps beyond its tolerance, and no release is made.** The RTL is frozen at commit `094d0a5`, and has
+2.7 ps beyond its tolerance, and no release is made. The first `make signoff`
+from a clean checkout (commit `130dd0d`, run release_run,
+runs/release_run.rst) rebuilt both partitions: the lane passes with the
+release bars, with the same netlist as before, and the packer fails routing
+and LVS on one short that the ECO stage let through; the stage now stops on
+such a reroute (not yet proven), and the run must be made again.** The RTL is frozen at commit `094d0a5`, and has
 changed since only in simulation-only assertion code (commit `f4746f7`,
 netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
 (1.287:1), with the lane at 139.536 x 129.600 um and the packer at
@@ -46,7 +51,8 @@ modes: setup +6.1 ps, hold +5.8 ps at SS and +2.9 ps at FF, latest register
 (runs/flat_timing.txt). The own checks (`make checks`) and the scan flush
 pass. The abstract check of the hand-off views fails on three port entries
 at SS, all within 2.7 ps of its 10 ps tolerance (below), and no
-`make signoff` has run from a clean checkout, so no release is made.
+`make signoff` from a clean checkout has passed at every level, so no
+release is made.
 
 ## Targets and results
 
@@ -325,10 +331,22 @@ Open (signoff/pending lists the misses with their figures):
   hour (runs/route_time.rst).
 * `QUANT_DATAPATHS` is 4, not the planned 8, and the block has 211,190
   synthesized cells (doc/plan.rst, section 1.1).
-* No release has been made: no `make signoff` has run from a clean checkout
-  through every level, since the flow takes about seven hours (the
-  partitions' routes and three ECO rounds, then the top's), longer than one
-  session.
+* No release has been made. The first `make signoff` from a clean checkout
+  (commit `130dd0d`, run release_run, runs/release_run.rst) built both
+  partitions in 4 h 40 min on 9 and 6 threads and was stopped in the top's
+  route stage. The lane gave SIGNOFF PASS with the release bars (setup
+  +4.1 ps, hold +3.6 ps; its final netlist is run vt_swap's). The packer gave
+  SIGNOFF FAIL on `routing` and `lvs`: one short on M4 at the west edge
+  between `ln_data[62]` and `ln_data[459]`, with three end-of-line keep-out
+  markers, the router's own four markers after the ECO stage's second full
+  route, which the stage took as routed, since it checked only for open nets
+  (26 checks pass, setup +6.5 ps, hold +3.1 ps). The ECO reroute now routes
+  the nets that its markers name again and stops if any marker is left
+  (flow/scripts/eco_drc_repair.tcl); its first trial on that database had
+  not ended when the run was stopped, so it is not yet proven. The release
+  needs `make signoff` again from a clean checkout; at about 4 h 40 min for
+  the partitions, the ECO stage's three full routes most of it, plus the top
+  and its sign-off, the run is longer than one sitting.
 
 ## Using the repository
 
