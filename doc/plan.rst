@@ -1260,7 +1260,13 @@ at cells that no repair had changed in nine of ten attempts (run record
 "ECO runs on the packer's routed database", section 6). The stage runs
 three rounds on the partitions and two on the top (flow/jamuna_kvq/eco.mk),
 each on the last round's reroute and extraction, and a round after the first
-is skipped when its database misses neither setup nor hold. When the
+is skipped when its database misses neither setup nor hold. A reroute must
+end with no router marker: the nets that its marker report names are routed
+again, every other wire kept, up to three times, and then the stage stops
+(flow/scripts/eco_drc_repair.tcl). In the first ``make signoff`` from a
+clean checkout the packer's second full route had ended with four markers,
+one of them a short, which the stage had taken as routed and sign-off failed
+in routing and LVS (run record "Run release_run"). When the
 repairs change nothing, the routed database stands as it was. The ECO
 extracts the new wires and writes its figures before and after each step to
 5_5_eco.rpt, 5_5_eco2.rpt and 5_5_eco3.rpt.
