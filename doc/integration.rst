@@ -662,4 +662,8 @@ signoff/pending with its figures:
   outputs on their latest delays; flat timing meets hold at both corners.
   The block's own Liberty views are written from the top timed on the
   partitions' views, and have not been compared with flat timing.
-- No release: no ``make signoff`` has run from a clean checkout.
+- No release. The first ``make signoff`` from a clean checkout (run
+  release_run) rebuilt both partitions: the lane passed with the release
+  bars, and the packer failed routing and LVS on one short that its ECO
+  reroute left; the flow now stops on such a reroute, and the run is to be
+  made again.
