@@ -131,8 +131,9 @@ names lose their wires and are routed again, every other wire kept, up to
 stops the stage. On this run's packer database after round 2 the first
 attempt named the two nets, ``ln_data[459]`` and ``ln_data[62]``; the
 router then reworked the whole die, as in the incremental reroutes of the
-first ECO trials, and had not ended when the run was stopped, so the fix is
-not yet proven.
+first ECO trials: its first pass took about 30 minutes on 3 threads and
+ended with 284 markers, and the trial was stopped in its second pass. The
+fix is not yet proven.
 
 6 Status
 ========
