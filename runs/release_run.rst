@@ -128,16 +128,46 @@ The ECO stage's reroute now ends with no router marker or stops
 after a reroute that leaves markers, the signal nets that the marker report
 names lose their wires and are routed again, every other wire kept, up to
 ``ECO_DRC_ATTEMPTS`` (3) times, and a reroute that still leaves a marker
-stops the stage. On this run's packer database after round 2 the first
-attempt named the two nets, ``ln_data[459]`` and ``ln_data[62]``; the
-router then reworked the whole die, as in the incremental reroutes of the
-first ECO trials: its first pass took about 30 minutes on 3 threads and
-ended with 284 markers, and the trial was stopped in its second pass. The
-fix is not yet proven.
+stops the stage.
+
+Cause of the four markers. The two nets' pins stand on the packer's west
+edge, where the lanes' data pins take every M4 track (48 nm apart). The pin
+of ``ln_data[62]`` is at y = 152.112 um, and its load, a hold buffer of the ECO stage
+at x = 0.81 um, 11.5 um to the north; the short lies on the M4 track of
+``ln_data[459]``'s pin at y = 158.544 um, over that pin. The round's full
+route had 4 markers after its seventh pass and kept them to its last (the
+log of the round's reroute): the router did not clear them by its own
+repair passes.
+
+Trials of the fix on this run's packer database after round 2, in a scratch
+session with the stage's script:
+
+.. table:: Trials of the ECO marker repair, packer after round 2
+
+   ===== ======= =============================== ========= ================
+   Trial Threads Database                        Time      Router markers
+   ===== ======= =============================== ========= ================
+   1     3       as written, fillers in place    stopped   284 after pass 1
+   2     12      fillers removed, as in the      24 min    284, 261, 261,
+                 stage's reroute                           31, 8, 8, 0
+   ===== ======= =============================== ========= ================
+
+Trial 2 is the state in which the stage calls the repair, since its reroute
+runs before the fillers are placed. Its one attempt named the two nets,
+``ln_data[459]`` and ``ln_data[62]``, and ended with no marker and no open
+net (``design_is_routed``). By the router's source (FlexDR::main), its
+first three passes on a routed database keep every routed net's wires and route only the cleared nets; here those passes read
+261 to 284 markers on the kept wires (M1 and M2 spacing most of them, which
+the full route had not reported), and the later passes, which may move any
+net near a marker, cleared them in four passes. On 6 threads, as in the
+release command, the attempt would take about twice as long. The trial did
+not write its database, so its timing and sign-off were not run; the
+repair is proven on a routed database only by a clean ``make signoff``.
 
 6 Status
 ========
 
 No release: the run is not finished, and the packer's sign-off fails
 routing and LVS in it. The fix above changes the ECO stage of every level,
-so the release needs ``make signoff`` again from a clean checkout.
+so the release needs ``make signoff`` again from a clean checkout: run
+release_run2 (runs/release_run2.rst).

@@ -19,7 +19,10 @@ from a clean checkout (commit `130dd0d`, run release_run,
 runs/release_run.rst) rebuilt both partitions: the lane passes with the
 release bars, with the same netlist as before, and the packer fails routing
 and LVS on one short that the ECO stage let through; the stage now stops on
-such a reroute (not yet proven), and the run must be made again.** The RTL is frozen at commit `094d0a5`, and has
+such a reroute unless the nets that its markers name route clean again
+(in a scratch trial on that database, one attempt of 24 minutes left no
+marker; not yet proven through sign-off), and the run is being made again
+(run release_run2).** The RTL is frozen at commit `094d0a5`, and has
 changed since only in simulation-only assertion code (commit `f4746f7`,
 netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
 (1.287:1), with the lane at 139.536 x 129.600 um and the packer at
@@ -342,8 +345,11 @@ Open (signoff/pending lists the misses with their figures):
   route, which the stage took as routed, since it checked only for open nets
   (26 checks pass, setup +6.5 ps, hold +3.1 ps). The ECO reroute now routes
   the nets that its markers name again and stops if any marker is left
-  (flow/scripts/eco_drc_repair.tcl); its first trial on that database had
-  not ended when the run was stopped, so it is not yet proven. The release
+  (flow/scripts/eco_drc_repair.tcl). On that database, with the fillers
+  taken out as in the stage, one attempt routed the two nets again in
+  24 minutes on 12 threads and left no marker and no open net
+  (runs/release_run.rst, section 5); its timing and sign-off were not run,
+  so the fix is proven only by the next clean run. The release
   needs `make signoff` again from a clean checkout; at about 4 h 40 min for
   the partitions, the ECO stage's three full routes most of it, plus the top
   and its sign-off, the run is longer than one sitting.
