@@ -1266,7 +1266,9 @@ again, every other wire kept, up to three times, and then the stage stops
 (flow/scripts/eco_drc_repair.tcl). In the first ``make signoff`` from a
 clean checkout the packer's second full route had ended with four markers,
 one of them a short, which the stage had taken as routed and sign-off failed
-in routing and LVS (run record "Run release_run"). When the
+in routing and LVS (run record "Run release_run"); on that database the
+repair's first attempt cleared all four in 24 minutes on 12 threads (the
+same record, section 5). When the
 repairs change nothing, the routed database stands as it was. The ECO
 extracts the new wires and writes its figures before and after each step to
 5_5_eco.rpt, 5_5_eco2.rpt and 5_5_eco3.rpt.
