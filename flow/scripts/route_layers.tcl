@@ -15,4 +15,10 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.15
 
+# A level that names PIN_BAND_LAYERS keeps them out of the band between the
+# die edge and the core edge over its edge pins (flow/scripts/route_pin_band.tcl).
+if {[env_var_exists_and_non_empty PIN_BAND_LAYERS]} {
+  source $::env(FLOW_DIR)/scripts/route_pin_band.tcl
+}
+
 source $::env(FLOW_DIR)/scripts/route_overflow.tcl
