@@ -164,7 +164,12 @@ eco_rounds = $(or $(ECO_ROUNDS_$(1)),$(ECO_ROUNDS))
 # repairs changed anything. A reroute that stops on a pin without access
 # point (DRT-1231) is tried again with that pin's cell's nets rerouted too,
 # up to ECO_ACCESS_ATTEMPTS times; a reroute that still stops, or stops for
-# another reason, is followed by a full route from the guides.
+# another reason, is followed by a full route from the guides. A reroute that
+# ends with router markers its repair could not clear, or with open nets
+# (flow/scripts/eco_route.tcl), stops the stage at once: the attempts would
+# repeat it exactly. In run release_run2 the loop took a stop without a
+# DRT-1231 pin as one, since the status of its grep pipeline was that of cut,
+# and began the packer's 95-minute full route again on the same database.
 ECO_ACCESS_ATTEMPTS = 5
 logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
@@ -176,8 +181,11 @@ define eco_round
 	  for attempt in $$(seq $(ECO_ACCESS_ATTEMPTS)); do \
 	    if $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	         RUN_LOG_NAME_STEM=5_6_eco$(2)_route$$attempt ECO_ROUND=$(2); then routed=1; break; fi; \
-	    grep -o 'DRT-1231] Pin [^ ]*' $(call logs,$(1))/5_6_eco$(2)_route$$attempt.log | cut -d' ' -f3 \
-	      >> $(call results,$(1))/5_6_eco_access.txt || break; \
+	    if grep -q 'ECO reroute left' $(call logs,$(1))/5_6_eco$(2)_route$$attempt.log; then \
+	      echo "ECO round $(2) of $(1): the reroute left router markers or open nets; the stage stops"; exit 1; fi; \
+	    pins=$$(grep -o 'DRT-1231] Pin [^ ]*' $(call logs,$(1))/5_6_eco$(2)_route$$attempt.log | cut -d' ' -f3); \
+	    [ -n "$$pins" ] || break; \
+	    echo "$$pins" >> $(call results,$(1))/5_6_eco_access.txt; \
 	  done; \
 	  [ $$routed = 1 ] || $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_6_eco$(2)_full ECO_ROUND=$(2) ECO_CLEAR_WIRES=1; \

@@ -763,6 +763,20 @@ clear of them. Spread over the whole edge, the pins beside the banks could
 be reached only round them, and the first global route overflowed 15,615
 times (run record "Partition routing, first full run", section 1).
 
+On both of the packer's edges the pins take every M4 track (48 nm apart:
+544 on the west edge, 527 on the east), in the 0.54 um band between the die
+edge and the core. The route stage keeps M3 and M5 out of that band over
+each edge's pins, 1 um beyond the first and last, so that every pin leaves
+the band on M4 and no other net runs over a pin's stub or drops a via onto
+its track there (flow/scripts/route_pin_band.tcl, ``PIN_BAND_LAYERS`` in
+flow/route.mk). Without it the ECO stage's second full route in two clean
+runs ran one net on M5 over the west pins' stubs and dropped it onto
+another pin, a short that the router kept through all its passes and
+through three reroutes of the two nets (run record "Run release_run2:
+make signoff from a clean checkout, again", section 5). The lane's pins
+stand 288 nm apart or more, and the top's are not in such a field; neither
+sets the keep-out.
+
 6.6 Macros
 ----------
 
@@ -1266,9 +1280,13 @@ again, every other wire kept, up to three times, and then the stage stops
 (flow/scripts/eco_drc_repair.tcl). In the first ``make signoff`` from a
 clean checkout the packer's second full route had ended with four markers,
 one of them a short, which the stage had taken as routed and sign-off failed
-in routing and LVS (run record "Run release_run"); on that database the
-repair's first attempt cleared all four in 24 minutes on 12 threads (the
-same record, section 5). When the
+in routing and LVS (run record "Run release_run"). In a scratch session
+that loaded that database the repair's first attempt cleared all four, but
+in the stage's own session of the next clean run three attempts each ended
+on the same four markers and the stage stopped (run record "Run
+release_run2: make signoff from a clean checkout, again", section 4); their
+cause, a pin on every M4 track of the packer's edges, is now kept out in the
+route stage (section 6.5). When the
 repairs change nothing, the routed database stands as it was. The ECO
 extracts the new wires and writes its figures before and after each step to
 5_5_eco.rpt, 5_5_eco2.rpt and 5_5_eco3.rpt.

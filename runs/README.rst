@@ -69,7 +69,10 @@ are the partitions of the first ``make signoff`` from a clean checkout
 (runs/release_run.rst): the ECO stage's figures after its last reroute, with
 the router's markers, and the final databases with the sign-off run's slack
 and hold; the packer's 6 row carries the four markers that its sign-off run
-failed on (routing and LVS).
+failed on (routing and LVS). The release_run2 rows are the same from the second
+clean run (runs/release_run2.rst), whose packer stage stopped after its
+second round's reroute on the same four markers; its packer row is round
+1's reroute.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -158,6 +161,9 @@ release_run        kvq_lane   5_5   -9.9     -24.5    +2.2       -        0     
 release_run        kvq_lane   6     +4.1     0        +3.6       -        0      7,398.8
 release_run        kvq_packer 5_5   +4.6     0        +2.6       -        4      -
 release_run        kvq_packer 6     +6.5     0        +3.1       -        4      5,023.7
+release_run2       kvq_lane   5_5   -9.9     -24.5    +2.2       -        0      -
+release_run2       kvq_lane   6     +4.1     0        +3.6       -        0      7,398.8
+release_run2       kvq_packer 5_5   -3.5     -3.7     -0.2       -        0      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

@@ -164,6 +164,13 @@ release command, the attempt would take about twice as long. The trial did
 not write its database, so its timing and sign-off were not run; the
 repair is proven on a routed database only by a clean ``make signoff``.
 
+That proof failed. In the next clean run (run release_run2,
+runs/release_run2.rst, section 4) the stage's own session, which routes
+from the database in memory, read 31 markers in the repair's first pass,
+not 284, and came back to the same four in each of three attempts. Trial
+2's clean result followed the broad rework set off by the markers that it
+read on the reloaded wires, which the stage's session did not read.
+
 6 Status
 ========
 

@@ -14,15 +14,15 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 
 **Status: every level gives SIGNOFF PASS in its own sign-off run, and flat
 timing passes; the hand-off's abstract check fails on two nets by at most
-2.7 ps beyond its tolerance, and no release is made. The first `make signoff`
-from a clean checkout (commit `130dd0d`, run release_run,
-runs/release_run.rst) rebuilt both partitions: the lane passes with the
-release bars, with the same netlist as before, and the packer fails routing
-and LVS on one short that the ECO stage let through; the stage now stops on
-such a reroute unless the nets that its markers name route clean again
-(in a scratch trial on that database, one attempt of 24 minutes left no
-marker; not yet proven through sign-off), and the run is being made again
-(run release_run2).** The RTL is frozen at commit `094d0a5`, and has
+2.7 ps beyond its tolerance, and no release is made. Two `make signoff` runs
+from a clean checkout (runs release_run and release_run2, commits `130dd0d`
+and `3caa708`) rebuilt the partitions: the lane gives SIGNOFF PASS with the
+release bars in both, with the same netlist as before, and in both the
+packer's ECO stage ends its second full route with one short in its west
+pin field, which the router keeps (in run release_run2 through three
+reroutes of the two nets, so that the stage stops). The route stage now
+keeps M3 and M5 out of the packer's edge pin bands (commit `cc889f9`, not
+yet proven), and the run must be made again.** The RTL is frozen at commit `094d0a5`, and has
 changed since only in simulation-only assertion code (commit `f4746f7`,
 netlists unchanged). The die is 378.000 x 293.760 um, 111,041.28 um2
 (1.287:1), with the lane at 139.536 x 129.600 um and the packer at
@@ -316,6 +316,16 @@ databases (runs/views_outputs.rst):
   These runs are on the session's databases, not on a `make signoff` from
   a clean checkout, so they make no release.
 
+* The ECO stage's reroute must end with no router marker: the nets that its
+  markers name are routed again, every other wire kept, up to three times,
+  and the stage then stops (flow/scripts/eco_drc_repair.tcl). In run
+  release_run2 it stopped the packer's stage on the four markers above
+  instead of passing them to sign-off.
+* The route stage keeps M3 and M5 out of the band between the die edge and
+  the core over the packer's edge pins, where a pin stands on every M4
+  track (flow/scripts/route_pin_band.tcl; runs/release_run2.rst,
+  section 5). Not yet proven on a routed database.
+
 Open (signoff/pending lists the misses with their figures):
 
 * The abstract check of `make handoff` fails on two nets at SS, within
@@ -334,25 +344,25 @@ Open (signoff/pending lists the misses with their figures):
   hour (runs/route_time.rst).
 * `QUANT_DATAPATHS` is 4, not the planned 8, and the block has 211,190
   synthesized cells (doc/plan.rst, section 1.1).
-* No release has been made. The first `make signoff` from a clean checkout
-  (commit `130dd0d`, run release_run, runs/release_run.rst) built both
-  partitions in 4 h 40 min on 9 and 6 threads and was stopped in the top's
-  route stage. The lane gave SIGNOFF PASS with the release bars (setup
-  +4.1 ps, hold +3.6 ps; its final netlist is run vt_swap's). The packer gave
-  SIGNOFF FAIL on `routing` and `lvs`: one short on M4 at the west edge
-  between `ln_data[62]` and `ln_data[459]`, with three end-of-line keep-out
-  markers, the router's own four markers after the ECO stage's second full
-  route, which the stage took as routed, since it checked only for open nets
-  (26 checks pass, setup +6.5 ps, hold +3.1 ps). The ECO reroute now routes
-  the nets that its markers name again and stops if any marker is left
-  (flow/scripts/eco_drc_repair.tcl). On that database, with the fillers
-  taken out as in the stage, one attempt routed the two nets again in
-  24 minutes on 12 threads and left no marker and no open net
-  (runs/release_run.rst, section 5); its timing and sign-off were not run,
-  so the fix is proven only by the next clean run. The release
-  needs `make signoff` again from a clean checkout; at about 4 h 40 min for
-  the partitions, the ECO stage's three full routes most of it, plus the top
-  and its sign-off, the run is longer than one sitting.
+* No release has been made. Two `make signoff` runs from a clean checkout
+  rebuilt the partitions (runs/release_run.rst at commit `130dd0d`,
+  runs/release_run2.rst at `3caa708`). In both the lane gives SIGNOFF PASS
+  with the release bars (setup +4.1 ps, hold +3.6 ps; its final netlist is
+  run vt_swap's), and the packer's ECO stage ends its second full route with
+  four router markers, a short and three end-of-line keep-outs on M4 between
+  `ln_data[62]` and `ln_data[459]` at the west edge. In run release_run the
+  stage let them through and sign-off failed `routing` and `lvs`; in run
+  release_run2 the stage's marker repair routed the two nets again three
+  times, each ending on the same four markers, and stopped the stage, so
+  the top was not built. Cause: the packer's edges hold a pin on every M4
+  track, and the net ran on M5 over the pins' stubs and dropped onto
+  another pin. The route stage now keeps M3 and M5 out of the 0.54 um band
+  between the die edge and the core over those pins
+  (flow/scripts/route_pin_band.tcl); it changes the packer's routes, so the
+  packer from routing on, and the release, must run again. A run is about
+  4 to 5 hours for the partitions, plus the top and its sign-off, longer
+  than one sitting; `make signoff` in the same checkout goes on from the
+  finished stages.
 
 ## Using the repository
 
@@ -363,7 +373,7 @@ PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 18.1 minutes on commit `0b6ba02` beside a scan flush, 16.8 minutes on commit `c383aa1` beside the top's ECO stage, 12.5 minutes on commit `a101a6f` beside a 3-thread route trial): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
+| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 18.1 minutes on commit `0b6ba02` beside a scan flush, 16.8 minutes on commit `c383aa1` beside the top's ECO stage, 12.5 minutes on commit `a101a6f` beside a 3-thread route trial, 14.7 minutes on commit `cc889f9` beside a 6-thread packer route and the packer's ECO stage): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
 | `make place`, `make place-LEVEL` | synthesis to detailed placement, under build/ |
 | `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `vt-LEVEL`, `final-LEVEL` | clock tree, routing, the ECO on the routed database, the threshold swap (one corner a session, no wire changed), and fill, final report, GDS and layout picture |
 | flow/scripts/rc_compare.tcl | global-route parasitic estimates against the extracted SPEF of a routed level, by net, layer and endpoint (runs/parasitics.rst) |
