@@ -152,6 +152,7 @@ packer's route stage on 6 threads: its global route ended with no overflow,
 the keep-out's four obstructions in place (M3 and M5, x = 0 to 0.54 um over
 y = 128.6 to 173.152 um on the west edge, x = 65.124 to 65.664 um over
 y = 85.544 to 208.192 um on the east). Its detailed route had not ended when this
-record was written; its first pass read 10,757 markers, against 10,365 in
-this run's route stage without the keep-out. The keep-out is therefore not
+record was written; its first three passes read 10,757, 1,626 and 1,144
+markers, against 10,365, 1,338 and 911 in this run's route stage without
+the keep-out. The keep-out is therefore not
 yet proven on a routed database.

@@ -373,7 +373,7 @@ PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 18.1 minutes on commit `0b6ba02` beside a scan flush, 16.8 minutes on commit `c383aa1` beside the top's ECO stage, 12.5 minutes on commit `a101a6f` beside a 3-thread route trial, 14.7 minutes on commit `cc889f9` beside a 6-thread packer route and the packer's ECO stage): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
+| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 18.1 minutes on commit `0b6ba02` beside a scan flush, 16.8 minutes on commit `c383aa1` beside the top's ECO stage, 12.5 minutes on commit `a101a6f` beside a 3-thread route trial, 14.7 minutes on commit `cc889f9` beside a 6-thread packer route and the packer's ECO stage, 13.4 minutes on commit `8fe95a2` beside the same route): model checks, bench, mutants and coverage at every level, the lane's placement with its floorplan and scan check, early sign-off runs |
 | `make place`, `make place-LEVEL` | synthesis to detailed placement, under build/ |
 | `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `vt-LEVEL`, `final-LEVEL` | clock tree, routing, the ECO on the routed database, the threshold swap (one corner a session, no wire changed), and fill, final report, GDS and layout picture |
 | flow/scripts/rc_compare.tcl | global-route parasitic estimates against the extracted SPEF of a routed level, by net, layer and endpoint (runs/parasitics.rst) |
