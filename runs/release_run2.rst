@@ -106,7 +106,7 @@ After the third attempt the reroute stopped the stage, as it should
 (Makefile, ``eco_round``) then took that stop for one on a pin without
 access point and began round 2's reroute again in a new session, the same
 95-minute full route on the same database, which would have ended the same
-way up to five times. The run was stopped there by hand, at about
+way up to five times. The run was stopped there, at about
 284 minutes. The loop now stops the stage at once after a reroute that ends
 with markers or open nets, and takes only a stop with DRT-1231 pins as one
 to try again (the shell's pipeline status had been that of ``cut``, not of
