@@ -148,19 +148,28 @@ $(BUILD)/%/route.done: $(BUILD)/%/route.sum
 # Repairs on the routed database with extracted parasitics. Only the nets
 # whose pins changed lose their wires, and the router keeps the rest. The
 # second round repairs the first round's reroute on its own extraction, and
-# the third the second's.
+# the third the second's. Each round reads only the database and parasitics
+# that the one before saved, so a stage stopped part-way resumes at the round
+# it was in.
 $(BUILD)/%/eco.sum: $(BUILD)/%/route.done FORCE
 	$(call checksum,$(ECO_INPUTS))
 
-$(BUILD)/%/eco.done: $(BUILD)/%/eco.sum
+$(BUILD)/%/eco1.done: $(BUILD)/%/eco.sum
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call eco_round,$*,1)
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_5_eco1.odb
 	cp $(call results,$*)/5_5_eco.spef $(call results,$*)/5_5_eco1.spef
+	touch $@
+
+$(BUILD)/%/eco2.done: $(BUILD)/%/eco1.done
 	$(call eco_round,$*,2)
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_5_eco2.odb
 	cp $(call results,$*)/5_5_eco.spef $(call results,$*)/5_5_eco2.spef
-	$(if $(filter 3,$(call eco_rounds,$*)),$(call eco_round,$*,3))
+	touch $@
+
+$(BUILD)/%/eco.done: $(BUILD)/%/eco2.done
+	$(if $(filter 3,$(call eco_rounds,$*)),$(call eco_round,$*,3),cp $(call results,$*)/5_5_eco2.odb $(call results,$*)/5_route.odb)
+	$(if $(filter 3,$(call eco_rounds,$*)),,cp $(call results,$*)/5_5_eco2.spef $(call results,$*)/5_5_eco.spef)
 	cp $(call results,$*)/5_route.odb $(call results,$*)/5_6_eco.odb
 	cp $(call results,$*)/5_5_eco.spef $(call results,$*)/5_6_eco.spef
 	touch $@
