@@ -323,8 +323,7 @@ The lane's ports are listed below.
                              draining or in the output FIFO
    ============ ===== ====== ==================================================
 
-``st_busy`` is high from the second cycle after a beat enters the input
-register.
+On an idle lane, ``st_busy`` rises in cycle m+6 for a beat accepted in cycle m.
 
 The top sends a beat on ``in_valid`` only while it holds a credit for the
 lane. It holds LANE_SLOTS credits after reset, uses one per beat, and gets one
@@ -539,7 +538,9 @@ cycle).
 
 After a pause in credit return of up to 64 cycles, the held words leave one a
 cycle with a credit free in every cycle, and drain within 256 cycles. The
-rate then returns to R.
+rate then returns to R. At 8 datapaths the pause can also cost the K/V port
+up to as many cycles as it lasted, within 8,192 cycles after credit return
+resumes, and the rate is R from then on.
 
 A lane sends one tile's page data every 2048 / ``QUANT_DATAPATHS`` cycles at
 R (512 cycles at 4 datapaths).
