@@ -37,3 +37,4 @@ export IO_PLACER_V        = M3 M5
 # =============================================================================
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/kvq_lane/route_capacity.tcl
