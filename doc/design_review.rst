@@ -37,7 +37,7 @@ per cycle (8 datapaths a lane).
         scale (127/M is 84.0 for both M =           scales and reciprocals are         (every scale compared)
         1.5078125 and M = 1.515625). The            computed when used. The lane
         17 descriptor and scale beats of a          output FIFO holds 16 beats at 4
-        key tile push 8.5 code beats back           datapaths and 24 at 8.
+        key tile push 8.5 code beats back           datapaths and 32 at 8.
         while the drain cannot pause, 30.9
         elements per cycle.
    O3   Back-to-back key tiles with the    medium   Three hand-off rules. The drain    bench run backpressure,

@@ -264,19 +264,47 @@ counts are given below.
 The drain reads the tile buffer and feeds the datapaths in every read slot of
 a tile at full rate, so it cannot pause, and every cycle that it waits for
 room in the output FIFO lengthens the tile. At 8 datapaths it produces 64
-bits of INT8 codes a cycle, half a beat. The codes of a key tile accumulate
-from its first read until its header has been sent. That takes the end of
-the previous page (a column group is written 8 cycles after its last read is
-issued, and its four beats follow), the 17 descriptor and scale beats behind the
-sequencer's 2-cycle pipeline, and the cycles in which the packer's ready is
-low. Ready falls for about 6 to 12 cycles during a key header, because the
-descriptor fills a packer word slot alone, and each fall that meets a header
-beat in flight costs 2 more cycles while the beat is issued again. The
-header is then out about 40 cycles after the tile's first read, with about
-20 beats of codes behind it, and each column group reserves its four beats
-when its first read is issued. The output FIFO therefore holds 24 beats at 8
-datapaths. At 4 datapaths the codes arrive at half that rate, and 16 beats
-are enough.
+bits of INT8 codes a cycle, half a beat, and each column group of a key tile
+reserves its four beats when its first read is issued, one group every 8
+cycles. The codes of a key tile accumulate from its first read until its
+header has been sent. The last group of the previous tile is written 8
+cycles after its last read is issued, so the previous page ends about 11
+cycles after the new tile's first read. The 17 descriptor and scale beats
+then pass the sequencer's 2-cycle pipeline.
+
+The header takes longer whenever the packer's ready is low. A header item
+that reaches the end of the pipeline while ready is low is dropped with the
+items behind it and issued again, which costs the low cycles and 2 more.
+Ready falls when the lane's next word needs a packer receive slot (section
+3.1) that still holds a word the arbiter has not taken. While no lane has
+held words, the arbiter takes one word a cycle by round robin over the four
+lanes, so each word of a lane is taken at most 3 cycles after it is
+offered, whatever the phases of the other lanes. A lane's ready therefore
+follows from its own stream and the delay of each of its words, 0 to 3
+cycles. The words that decide the length of a key header are the last two
+code words and the CRC word of the previous page, the descriptor, which
+fills a word alone, and the four scale words. The worst case was found by
+simulating every combination of delays for these eight words (65,536 cases)
+with random delays for the others:
+
+.. table:: Key header at 8 datapaths, every arbitration delay
+
+   ============================================== ===========
+   Quantity                                       Worst case
+   ============================================== ===========
+   Restarts of the header pipeline                6
+   Previous page's last beat to last scale beat   37 cycles
+   Tile's first read to its first code beat sent  52 cycles
+   Beats reserved in the output FIFO              28
+   ============================================== ===========
+
+At most seven groups (28 beats) are reserved before the first code beat
+leaves, and no more after it, because the FIFO then sends faster than the
+drain reserves. The output FIFO therefore holds 32 beats at 8 datapaths, one
+group more than the worst case, so the eighth group, issued 56 cycles after
+the first read, fits even before a code beat has left. At 4 datapaths the
+codes arrive at half that rate and the drain has a spare read slot in every
+two, so 16 beats are enough.
 
 The FIFO is shared by the drain and the sequencer as a fifth hand-off rule:
 a code beat is written only to a position whose previous beat has been sent,

@@ -34,9 +34,9 @@ module kvq_lane
 );
 
   // At 8 datapaths the drain has no spare cycle in a tile, so the output FIFO
-  // must hold about 40 cycles of key codes while the previous page ends and
-  // the header goes out, with the packer's ready dropping during the header.
-  localparam int FIFO_DEPTH = (QUANT_DATAPATHS > 4) ? 24 : 16;
+  // must hold the key codes read while the previous page ends and the header
+  // goes out, for the longest header that the packer's arbitration allows.
+  localparam int FIFO_DEPTH = (QUANT_DATAPATHS > 4) ? 32 : 16;
 
   // Chains are stitched by the flow
   assign scan_out = 2'b00;
