@@ -1495,6 +1495,12 @@ tested where it stands in the top's bench. The runs are listed below.
    rate_pause    rotating tiles with a receiver of 8 to 12 words that returns
                  each credit in the next cycle, and a 64-cycle pause in credit
                  return
+   rate_pauses   at 8 datapaths, a rate case's rotating tiles replayed on
+                 random heads of their lanes for up to 470,000 cycles, a seeded
+                 receiver of 8 to 12 words that returns each credit in the next
+                 cycle, and 64-cycle pauses in trains of 1 to 4, 2,000 to about
+                 3,000 cycles apart, that start at every phase of the page
+                 period; the cost of each train and the rate after it
    ============= ================================================================
 
 The throughput goal is met when the workload run's elements per cycle, over
@@ -1509,6 +1515,29 @@ bars are 0.995 of the rates of the Jamuna-KVQ interface, section 10, and
 2048 / (0.995 ``QUANT_DATAPATHS``) cycles for the page period. In
 rate_pause the window after the pause opens with the first tile that is
 accepted at least 256 cycles after credit return resumes.
+
+In rate_pauses the page of stream tile n is the case's page with the header's
+head, first_token and sequence set for tile n and the CRC of the words sent.
+Each train of pauses is followed by 8,192 cycles and a window of at least 16
+page periods that ends at the next pause. The cycles lost are the cycles
+counted less the beats accepted, since ``kv_valid`` is high in every cycle and
+R is one beat a cycle. The bars are the following:
+
+- from the first resume of credit return in a train to 8,192 cycles after the
+  last, at most 64 cycles lost a pause, which for a train of one pause is the
+  bound of the Jamuna-KVQ interface, section 10;
+- in each window, at least 31.84 elements per cycle (0.995 R), and a page
+  period of at most 256.5 cycles for every lane, taken between the first and
+  last page headers that the lane sends in the window over the pages between
+  them.
+
+The page period tolerance is 0.5 cycles, so a 16-period window allows the
+last header 7.5 cycles late against the first. Every pause must find the
+block using up its credits, and each eighth of the page period, counted from a
+lane 0 header, must hold a pause start. ``make bench-datapaths8`` runs five
+seeds of INT8 keys with 64 pauses each, INT4 keys with 32 and the mix with 32
+and 32-period windows, since the mix's page headers move by up to 9 cycles
+with the kinds of the tiles.
 
 10.2 Assertions and scripts
 ---------------------------

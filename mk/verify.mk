@@ -55,12 +55,19 @@ view-tables-check:
 # =============================================================================
 # The testbench of design.json is built twice, from a copy of rtl/ with
 # QUANT_DATAPATHS = 8 and from rtl/ as delivered, and each build runs the rate
-# tests. The C++ is compiled at -O0, which takes a build from about 140 to
-# 45 seconds, and the twenty runs take about 40 seconds together.
+# tests. The simulated C++ is compiled at -Og, which simulates about 30,000
+# cycles a second, seven times -O0, and takes a build about two minutes, most
+# of it on the one file of the testbench's main process. The two builds
+# therefore run side by side.
 RATE_DIR     = $(BUILD)/rates
 RATE_THREADS ?= 4
+RATE_BUILD_THREADS = $(shell echo $$(( ($(RATE_THREADS) + 1) / 2 )))
 RATE_RUNS    = rate/keys8 rate/keys4 rate/values8 rate/values4 rate/mix rate/one_lane \
                rate_pause/keys8/8 rate_pause/keys8/12 rate_pause/values8/8 rate_pause/mix/10
+
+# Repeated credit pauses: workload/seed/pauses/window cycles
+RATE_PAUSE_RUNS = keys8/5/64/4096 keys8/6/64/4096 keys8/1/64/4096 keys8/2/64/4096 keys8/3/64/4096 \
+                  keys4/4/32/4096 mix/7/32/8192
 
 # bench_field: field of design.json's bench, folder that replaces rtl/
 bench_field = python3 -c 'import json, sys; field = json.load(open("design.json"))["bench"][sys.argv[1]]; \
@@ -70,8 +77,8 @@ bench_field = python3 -c 'import json, sys; field = json.load(open("design.json"
 # build_rate: build folder, RTL folder
 build_rate = files=$$($(call bench_field,files,$(2))) && timescale=$$($(call bench_field,timescale)) \
   && top=$$($(call bench_field,top)) && test -n "$$files" -a -n "$$timescale" -a -n "$$top" \
-  && verilator --binary --timing -j $(RATE_THREADS) --timescale $$timescale --top-module $$top \
-  -Mdir $(1)/obj -o ../kvq_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  && verilator --binary --timing -j $(RATE_BUILD_THREADS) --timescale $$timescale --top-module $$top \
+  -Mdir $(1)/obj -o ../kvq_tb -MAKEFLAGS "OPT_FAST=-Og OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Wno-fatal -Wno-lint -Wno-style $$files $(SIM_MODELS) > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; echo "bench build in $(1) failed"; exit 1; }
 
@@ -84,27 +91,41 @@ $(RATE_DIR)/datapaths8/kvq_tb: $(RTL_FILES) tb/kvq_tb.sv design.json $(SIM_MODEL
 	  || { echo "rtl/kvq_pkg.sv has no line setting QUANT_DATAPATHS to 4"; exit 1; }
 	$(call build_rate,$(@D),$(@D)/rtl/)
 
-# Built after the copy, so that the two builds never share the threads
-$(RATE_DIR)/datapaths4/kvq_tb: $(RTL_FILES) tb/kvq_tb.sv design.json $(SIM_MODELS) | $(RATE_DIR)/datapaths8/kvq_tb
+$(RATE_DIR)/datapaths4/kvq_tb: $(RTL_FILES) tb/kvq_tb.sv design.json $(SIM_MODELS)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call build_rate,$(@D),rtl/)
 
-# Every run is made, and one passes only with exit status 0, a single BENCH
-# PASS line, no line holding FAIL and the datapath count of its build.
-bench-datapaths8: $(RATE_DIR)/datapaths8/kvq_tb $(RATE_DIR)/datapaths4/kvq_tb
+# One job a run: datapaths, log name, plusargs
+rate_fields = $(subst /, ,$(1))
+rate_job    = '$(1) $(subst /,_,$(2)) +test=$(word 1,$(call rate_fields,$(2))) \
+  +workload=$(word 2,$(call rate_fields,$(2)))$(if $(word 3,$(call rate_fields,$(2))), \
+  +depth=$(word 3,$(call rate_fields,$(2))))'
+pause_job   = '8 rate_pauses_$(subst /,_,$(1)) +test=rate_pauses +workload=$(word 1,$(call rate_fields,$(1))) \
+  +seed=$(word 2,$(call rate_fields,$(1))) +pauses=$(word 3,$(call rate_fields,$(1))) \
+  +window=$(word 4,$(call rate_fields,$(1)))'
+PAUSE_JOBS  = $(foreach run,$(RATE_PAUSE_RUNS),$(call pause_job,$(run)))
+RATE_JOBS   = $(foreach datapaths,8 4,$(foreach run,$(RATE_RUNS),$(call rate_job,$(datapaths),$(run))))
+
+# The runs share RATE_THREADS, longest first, and are then judged in order.
+# One passes only with exit status 0, a single BENCH PASS line, no line
+# holding FAIL and the datapath count of its build.
+bench-datapaths8:
+	$(MAKE) --no-print-directory -j 2 $(RATE_DIR)/datapaths8/kvq_tb $(RATE_DIR)/datapaths4/kvq_tb
+	@rm -f $(RATE_DIR)/datapaths*/rate*.log $(RATE_DIR)/datapaths*/rate*.log.status
+	@printf '%s\n' $(PAUSE_JOBS) $(RATE_JOBS) | xargs -L 1 -P $(RATE_THREADS) sh -c \
+	  'datapaths=$$1 log=$(RATE_DIR)/datapaths$$1/$$2.log; shift 2; \
+	   $(RATE_DIR)/datapaths$$datapaths/kvq_tb "$$@" > $$log 2>&1; echo $$? > $$log.status' run
 	@failed=""; \
-	for datapaths in 8 4; do \
-	  for run in $(RATE_RUNS); do \
-	    set -- $$(echo $$run | tr / ' '); \
-	    log=$(RATE_DIR)/datapaths$$datapaths/$$(echo $$run | tr / _).log; \
-	    echo "RUN datapaths $$datapaths +test=$$1 +workload=$$2$${3:+ +depth=$$3}"; \
-	    if $(RATE_DIR)/datapaths$$datapaths/kvq_tb +test=$$1 +workload=$$2 $${3:++depth=$$3} > $$log 2>&1 \
+	for job in $(RATE_JOBS) $(PAUSE_JOBS); do \
+	  set -- $$job; datapaths=$$1; name=$$2; shift 2; \
+	  log=$(RATE_DIR)/datapaths$$datapaths/$$name.log; \
+	  echo "RUN datapaths $$datapaths $$*"; \
+	  if test "$$(cat $$log.status 2>/dev/null)" = 0 \
 	      && test "$$(grep -c '^BENCH PASS$$' $$log)" = 1 && ! grep -q FAIL $$log \
 	      && grep -q "^FIGURE datapaths $$datapaths$$" $$log; then result=PASS; \
-	    else result=FAIL; failed="$$failed $$datapaths:$$run"; fi; \
-	    grep -E '^(FIGURE|ERROR|BENCH|%)' $$log | grep -v '^FIGURE datapaths'; \
-	    echo "RUN $$result"; \
-	  done; \
+	  else result=FAIL; failed="$$failed $$datapaths:$$name"; fi; \
+	  grep -E '^(FIGURE|ERROR|BENCH|%)' $$log | grep -v '^FIGURE datapaths'; \
+	  echo "RUN $$result"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "RATES FAIL:$$failed"; exit 1; fi; \
 	echo "RATES PASS"

@@ -30,10 +30,21 @@ module kvq_tb;
   localparam int RATE_WARMUP   = 4;
   localparam int RATE_TAIL     = 2;
   localparam int RATE_WINDOW   = 8;
-  localparam int MAX_PAGES     = 256;
+  localparam int MAX_PAGES     = 8192;
   localparam int RATE_DEPTH    = 2048;
   localparam int PAUSE_CYCLES  = 64;
   localparam int DRAIN_CYCLES  = 256;
+
+  // Repeated pauses: trains of pauses at least PAUSE_SPACING apart, each
+  // train followed by SETTLE_CYCLES and a measured window
+  localparam int SETTLE_CYCLES = 8192;
+  localparam int PAUSE_SPACING = 2000;
+  localparam int PAUSE_SPREAD  = 480;
+  localparam int MAX_CYCLES    = 1 << 21;
+  localparam int MAX_PAUSES    = 1024;
+  localparam int MAX_POOL      = 64;
+  localparam int PHASE_BINS    = 8;
+  localparam real PERIOD_TOLERANCE = 0.5;
 
   // Each bar allows 0.5% below its claim, the margin of the throughput
   // target of 3.98 elements per cycle per datapath
@@ -136,6 +147,7 @@ module kvq_tb;
   string        case_root      = "tests/cases";
   int           seed           = 1;
   real          period_ns      = 0.943;
+  int           cycle_limit    = CYCLE_LIMIT;
 
   // Reporting
   int           cycle          = 0;
@@ -170,8 +182,10 @@ module kvq_tb;
   bit           kv_taken            = 1'b0;
   int           beats_accepted      = 0;
   int           accept_cycle [MAX_BEATS];
+  int           accepted_by  [MAX_CYCLES];
   int           kv_blocked_run      = 0;
   int           kv_blocked_longest  = 0;
+  int           kv_idle_cycles      = 0;
 
   // Egress receiver
   int           receiver_depth = 64;
@@ -195,6 +209,7 @@ module kvq_tb;
   int           pages_done   [LANE_COUNT] = '{default: 0};
   int           page_cycle   [LANE_COUNT][MAX_PAGES];
   logic [511:0] page_header  [LANE_COUNT] = '{default: '0};
+  int           last_sop     [LANE_COUNT] = '{default: 0};
   int           pages_total    = 0;
   int           pages_dropped  = 0;
   int           words_received = 0;
@@ -204,6 +219,16 @@ module kvq_tb;
   logic [1:0]   capture_lane [CAPTURE_WORDS];
   logic         capture_sop  [CAPTURE_WORDS];
   logic         capture_eop  [CAPTURE_WORDS];
+
+  // Endless stream replaying a rate case's tiles on random heads
+  int           stream_tiles   = 0;
+  int           pool_tiles     = 0;
+  int           pool_page    [LANE_COUNT][MAX_POOL];
+  int           stream_head  [LANE_COUNT][MAX_PAGES];
+  int           stream_index [LANE_COUNT] = '{default: 0};
+  logic [31:0]  stream_crc   [LANE_COUNT] = '{default: '0};
+  int           pause_start  [MAX_PAUSES];
+  int           pause_phase  [MAX_PAUSES];
 
   // Register model
   logic [31:0]  model_ctrl       = CTRL_RESET;
@@ -333,8 +358,31 @@ module kvq_tb;
   // ===========================================================================
   // Case files
   // ===========================================================================
+  // Tile n of lane l in the stream is pool tile n mod pool_tiles of lane l
+  // with a random head of the lane and t0 = 16n
+  function automatic logic [551:0] stream_line(input int index);
+    logic [551:0] line;
+    int           lane;
+    int           step;
+    int           tile;
+
+    lane = index % LANE_COUNT;
+    step = index / LANE_COUNT;
+    tile = step / TILE_BEATS;
+    line = stim_mem[LANE_COUNT * (TILE_BEATS * (tile % pool_tiles) + step % TILE_BEATS) + lane];
+    line[517:512] = 6'(lane + LANE_COUNT * stream_head[lane][tile % MAX_PAGES]);
+    line[540:525] = 16'(16 * tile + step % TILE_BEATS / 4);
+    return line;
+  endfunction
+
+  function automatic logic [551:0] beat_line(input int index);
+    return stream_tiles > 0 ? stream_line(index) : stim_mem[index];
+  endfunction
+
   function automatic int gap_of(input int index);
-    return int'(stim_mem[index][551:545]);
+    logic [551:0] line;
+    line = beat_line(index);
+    return int'(line[551:545]);
   endfunction
 
   function automatic logic [5:0] head_of(input int index);
@@ -593,6 +641,59 @@ module kvq_tb;
     end
   endfunction
 
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [511:0] data);
+    for (int k = 0; k < 64; k++) begin
+      crc ^= 32'(data[8 * k +: 8]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return crc;
+  endfunction
+
+  // Page n of lane l in the stream: the pool page with the header's
+  // first_token, head and sequence set for tile n, and the CRC of the words sent
+  function automatic void stream_word(input int lane, input logic [511:0] data, input logic sop,
+                                      input logic eop);
+    int           tile;
+    int           word;
+    logic [513:0] want;
+
+    tile = pages_done[lane];
+    word = stream_index[lane];
+    if (tile >= stream_tiles) begin
+      fail($sformatf("lane %0d: word beyond the %0d pages of the stream", lane, stream_tiles));
+      return;
+    end
+    want = expect_mem[lane * MAX_WORDS + pool_page[lane][tile % pool_tiles] + word];
+    if (want[512]) begin
+      want[15:0]    = 16'(16 * tile);
+      want[29:24]   = 6'(lane + LANE_COUNT * stream_head[lane][tile]);
+      want[143:128] = 16'(tile);
+      page_header[lane] = want[511:0];
+      stream_crc[lane]  = 32'hFFFF_FFFF;
+    end
+    if (want[513]) want[31:0] = ~stream_crc[lane];
+    if (sop) begin
+      if (tile < MAX_PAGES) page_cycle[lane][tile] = cycle;
+      last_sop[lane] = cycle;
+    end
+
+    if ({eop, sop, data} !== want) begin
+      string detail;
+      if (want[512]) detail = header_diff(data, want[511:0]);
+      else if (data !== want[511:0]) detail = data_diff(lane, word, data, want[511:0]);
+      else detail = "data matches";
+      fail($sformatf("lane %0d stream page %0d word %0d: sop %b eop %b (expected %b %b), %s",
+                     lane, tile, word, sop, eop, want[512], want[513], detail));
+    end
+
+    stream_crc[lane]   = crc32_word(stream_crc[lane], data);
+    stream_index[lane] = word + 1;
+    if (want[513]) begin
+      stream_index[lane] = 0;
+      pages_done[lane]++;
+    end
+  endfunction
+
   function automatic void egress_word(input logic [1:0] lane_bits, input logic [511:0] data,
                                       input logic sop, input logic eop);
     int           lane;
@@ -612,6 +713,10 @@ module kvq_tb;
         capture_eop[capture_count]  = eop;
       end
       capture_count++;
+      return;
+    end
+    if (stream_tiles > 0) begin
+      stream_word(lane, data, sop, eop);
       return;
     end
 
@@ -815,11 +920,13 @@ module kvq_tb;
   endfunction
 
   function automatic void track_kv(input bit reset_state);
+    if (cycle < MAX_CYCLES) accepted_by[cycle] = beats_accepted;
     if (kv_valid && kv_ready) begin
-      if (drive_offering) accept_cycle[drive_next] = cycle;
+      if (drive_offering && drive_next < MAX_BEATS) accept_cycle[drive_next] = cycle;
       beats_accepted++;
       last_progress = cycle;
     end
+    if (!kv_valid) kv_idle_cycles++;
     if (kv_valid && !kv_ready && !reset_state) kv_blocked_run++;
     else kv_blocked_run = 0;
     if (kv_blocked_run > kv_blocked_longest) kv_blocked_longest = kv_blocked_run;
@@ -887,8 +994,8 @@ module kvq_tb;
     cycle++;
 
     // Watchdog
-    if (cycle >= CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run reached %0d cycles", CYCLE_LIMIT));
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: run reached %0d cycles", cycle_limit));
       finish_run();
     end
     if (checking && cycle - last_progress > IDLE_LIMIT) begin
@@ -903,6 +1010,8 @@ module kvq_tb;
 
   // Inputs change on the falling edge, half a cycle away from the sampling edge
   always @(negedge clk) begin
+    logic [551:0] line;
+
     if (drive_offering && kv_taken) begin
       drive_offering = 1'b0;
       drive_next++;
@@ -918,14 +1027,15 @@ module kvq_tb;
     end
 
     if (drive_offering) begin
+      line     = beat_line(drive_next);
       kv_valid = 1'b1;
-      kv_data  = stim_mem[drive_next][511:0];
-      kv_head  = stim_mem[drive_next][517:512];
-      kv_layer = stim_mem[drive_next][524:518];
-      kv_token = stim_mem[drive_next][540:525];
-      kv_value = stim_mem[drive_next][541];
-      kv_beat  = stim_mem[drive_next][543:542];
-      kv_last  = stim_mem[drive_next][544];
+      kv_data  = line[511:0];
+      kv_head  = line[517:512];
+      kv_layer = line[524:518];
+      kv_token = line[540:525];
+      kv_value = line[541];
+      kv_beat  = line[543:542];
+      kv_last  = line[544];
     end else begin
       kv_valid = 1'b0;
       if (idle_junk) begin
@@ -1458,6 +1568,276 @@ module kvq_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Repeated credit pauses
+  // ---------------------------------------------------------------------------
+
+  // K/V cycles lost against R between cycles first and last
+  function automatic real cycles_lost(input int first, input int last);
+    return real'(last - first) - real'(accepted_by[last] - accepted_by[first]) * 8.0 / DATAPATHS;
+  endfunction
+
+  // Mean page period of a lane over the headers sent in cycles first to last - 1
+  function automatic real window_page_period(input int lane, input int first, input int last,
+                                             output int pages);
+    int opening;
+    int closing;
+
+    opening = -1;
+    closing = -1;
+    for (int page = 0; page < pages_done[lane] && page < MAX_PAGES; page++) begin
+      if (page_cycle[lane][page] >= first && page_cycle[lane][page] < last) begin
+        if (opening < 0) opening = page;
+        closing = page;
+      end
+    end
+    pages = closing - opening;
+    if (opening < 0 || pages < 1) return 0.0;
+    return real'(page_cycle[lane][closing] - page_cycle[lane][opening]) / real'(pages);
+  endfunction
+
+  // Rotating tiles of a rate case replayed on random heads, with a receiver of
+  // 8 to 12 words. Pauses come in trains of 1 to train_most, 2,000 to about
+  // 3,000 cycles apart, and each train is followed by SETTLE_CYCLES and a
+  // window in which the rate is measured.
+  task automatic test_rate_pauses();
+    int           lanes;
+    int           tiles;
+    int           pauses;
+    int           train_most;
+    int           window;
+    int           tile_cycles;
+    int           next;
+    int           stream_end;
+    int           unexhausted;
+    int           idle_before;
+    int           spacing_least;
+    int           spacing_most;
+    int           phases [PHASE_BINS];
+    int           train_first [MAX_PAUSES];
+    int           train_last [MAX_PAUSES];
+    int           trains;
+    int           trains_failing;
+    int           windows_failing;
+    real          lost_most;
+    real          rate_lowest;
+    real          period_highest;
+    real          rate_floor;
+    real          period_ceiling;
+    logic [127:0] map_bits;
+
+    tile_cycles = 2048 / DATAPATHS;
+    pauses      = 48;
+    train_most  = 4;
+    window      = 16 * tile_cycles;
+    void'($value$plusargs("pauses=%d", pauses));
+    void'($value$plusargs("train=%d", train_most));
+    void'($value$plusargs("window=%d", window));
+    if (pauses < 1 || pauses > MAX_PAUSES || train_most < 1 || window < 8 * tile_cycles) begin
+      fail($sformatf("%0d pauses in trains of up to %0d and windows of %0d cycles, against 1 to %0d, 1 and %0d",
+                     pauses, train_most, window, MAX_PAUSES, 8 * tile_cycles));
+      return;
+    end
+
+    // Below 8 datapaths the port can take beats faster than R after a pause,
+    // so a window's deficit against R is not a loss.
+    if (DATAPATHS != 8) begin
+      fail($sformatf("rate_pauses measures at 8 datapaths, not %0d", DATAPATHS));
+      return;
+    end
+
+    load_case({"rate_", workload});
+    check_rate_case(lanes, tiles);
+    if (failures > 0) return;
+    if (lanes != LANE_COUNT || tiles > MAX_POOL) begin
+      fail($sformatf("case rate_%s is not a rotating case of at most %0d tiles a lane", workload, MAX_POOL));
+      return;
+    end
+    map_bits = {config_mem[7], config_mem[6], config_mem[5], config_mem[4]};
+    for (int head = 0; head < 64; head++) begin
+      if (int'(map_bits[2 * head +: 2]) != head % LANE_COUNT) begin
+        fail($sformatf("case rate_%s maps head %0d to lane %0d", workload, head, map_bits[2 * head +: 2]));
+        return;
+      end
+    end
+
+    // Receiver, pool pages and heads
+    receiver_depth = 8 + test_below(5);
+    pool_tiles     = tiles;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      int page;
+      page = 0;
+      for (int i = 0; i < words_expected[lane]; i++) begin
+        if (expect_mem[lane * MAX_WORDS + i][512]) pool_page[lane][page++] = i;
+      end
+      for (int tile = 0; tile < MAX_PAGES; tile++) stream_head[lane][tile] = test_below(16);
+    end
+    stream_tiles   = MAX_PAGES;
+    cycle_limit    = MAX_CYCLES - 1;
+    $display("FIGURE datapaths %0d", DATAPATHS);
+    $display("FIGURE %s_receiver_depth %0d", workload, receiver_depth);
+
+    start_block();
+    program_config();
+    send_beats(0, MAX_PAGES * LANE_COUNT * TILE_BEATS);
+    @(negedge clk);
+    idle_before = kv_idle_cycles;
+
+    // Pause k starts 1 to 4 cycles after a word leaves, from a point in
+    // phase bin k mod PHASE_BINS after a lane 0 header
+    foreach (phases[i]) phases[i] = 0;
+    unexhausted = 0;
+    trains      = 0;
+    next        = cycle + 16 * tile_cycles;
+    for (int k = 0; k < pauses; ) begin
+      int length;
+
+      length = 1 + test_below(train_most);
+      if (k + length > pauses) length = pauses - k;
+      train_first[trains] = k;
+      train_last[trains]  = k + length - 1;
+      trains++;
+      for (int i = 0; i < length; i++) begin
+        bit exhausted;
+        int header;
+
+        wait_until(next);
+        header = last_sop[0];
+        while (last_sop[0] == header) @(negedge clk);
+        wait_cycles(k % PHASE_BINS * tile_cycles / PHASE_BINS + test_below(tile_cycles / PHASE_BINS));
+        while (eg_valid !== 1'b1) @(negedge clk);
+        wait_cycles(1 + test_below(4));
+        pause_start[k] = cycle;
+        pause_phase[k] = (cycle - last_sop[0]) % tile_cycles;
+        phases[pause_phase[k] * PHASE_BINS / tile_cycles]++;
+
+        credit_hold = 1'b1;
+        exhausted   = 1'b0;
+        repeat (PAUSE_CYCLES) begin
+          @(negedge clk);
+          if (credits_out == 0) exhausted = 1'b1;
+        end
+        credit_hold = 1'b0;
+        if (!exhausted) unexhausted++;
+        next = pause_start[k] + PAUSE_SPACING + test_below(PAUSE_SPREAD + 1);
+        k++;
+      end
+      next = cycle + SETTLE_CYCLES + window + test_below(tile_cycles);
+    end
+    wait_until(pause_start[pauses - 1] + PAUSE_CYCLES + SETTLE_CYCLES + window);
+    stream_end = cycle;
+    if (kv_idle_cycles != idle_before) fail($sformatf("kv_valid low in %0d cycles of the stream", kv_idle_cycles - idle_before));
+
+    // The stream stops at the end of a round, and every page must arrive
+    drive_end    = (drive_next / (LANE_COUNT * TILE_BEATS) + 1) * LANE_COUNT * TILE_BEATS;
+    stream_tiles = drive_end / (LANE_COUNT * TILE_BEATS);
+    while (!(drive_next >= drive_end && pages_done[0] == stream_tiles && pages_done[1] == stream_tiles
+             && pages_done[2] == stream_tiles && pages_done[3] == stream_tiles)) @(negedge clk);
+    wait_cycles(64);
+    check_end_state(32'(drive_end), 32'(LANE_COUNT * stream_tiles), '0);
+    note($sformatf("%0d pauses in %0d trains, %0d tiles a lane over %0d cycles", pauses, trains, stream_tiles,
+                   stream_end));
+
+    // Stimulus
+    if (unexhausted > 0) fail($sformatf("the block kept credits through %0d of %0d pauses", unexhausted, pauses));
+    spacing_least = NEVER;
+    spacing_most  = 0;
+    for (int t = 0; t < trains; t++) begin
+      for (int k = train_first[t] + 1; k <= train_last[t]; k++) begin
+        if (pause_start[k] - pause_start[k - 1] < spacing_least) spacing_least = pause_start[k] - pause_start[k - 1];
+        if (pause_start[k] - pause_start[k - 1] > spacing_most) spacing_most = pause_start[k] - pause_start[k - 1];
+      end
+    end
+    note($sformatf("pauses in a train %0d to %0d cycles apart", spacing_least, spacing_most));
+    for (int bin = 0; bin < PHASE_BINS; bin++) begin
+      note($sformatf("%0d pauses started %0d to %0d cycles after a lane 0 header", phases[bin],
+                     bin * tile_cycles / PHASE_BINS, (bin + 1) * tile_cycles / PHASE_BINS - 1));
+      if (phases[bin] == 0) fail($sformatf("no pause in phase bin %0d", bin));
+    end
+
+    // Judged per train and its window
+    rate_floor      = RATE_MARGIN * 4 * DATAPATHS;
+    period_ceiling  = real'(tile_cycles) + PERIOD_TOLERANCE;
+    trains_failing  = 0;
+    windows_failing = 0;
+    lost_most       = 0.0;
+    rate_lowest     = 4.0 * DATAPATHS;
+    period_highest  = 0.0;
+    for (int t = 0; t < trains; t++) begin
+      int  first;
+      int  last;
+      int  opening;
+      int  closing;
+      real lost;
+      real rate;
+      real period_most;
+
+      // Cycles lost from the train's first resume to SETTLE_CYCLES after its
+      // last, per pause
+      first = train_first[t];
+      last  = train_last[t];
+      lost  = cycles_lost(pause_start[first] + PAUSE_CYCLES, pause_start[last] + PAUSE_CYCLES + SETTLE_CYCLES)
+              / real'(last - first + 1);
+      for (int k = first; k <= last; k++) begin
+        int resume;
+        int reach;
+
+        resume = pause_start[k] + PAUSE_CYCLES;
+        reach  = k < last ? pause_start[k + 1] : resume + SETTLE_CYCLES;
+        note($sformatf("pause %0d at cycle %0d, phase %0d: %.0f cycles lost in the pause, %.0f from its resume to cycle %0d",
+                       k, pause_start[k], pause_phase[k], cycles_lost(pause_start[k], resume),
+                       cycles_lost(resume, reach), reach));
+      end
+      if (lost > lost_most) lost_most = lost;
+      if (lost > PAUSE_CYCLES) begin
+        trains_failing++;
+        if (trains_failing <= 8) begin
+          fail($sformatf("pauses %0d to %0d cost %.1f cycles a pause, above %0d", first, last, lost, PAUSE_CYCLES));
+        end
+      end
+
+      // Window from SETTLE_CYCLES after the train's last resume to the next pause
+      opening     = pause_start[last] + PAUSE_CYCLES + SETTLE_CYCLES;
+      closing     = t + 1 < trains ? pause_start[train_first[t + 1]] : stream_end;
+      rate        = real'(ELEMENTS) * real'(accepted_by[closing] - accepted_by[opening]) / real'(closing - opening);
+      period_most = 0.0;
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        int  pages;
+        real period;
+
+        period = window_page_period(lane, opening, closing, pages);
+        if (pages < 4) begin
+          fail($sformatf("window %0d: lane %0d sent fewer than 5 page headers", t, lane));
+          period = 2.0 * tile_cycles;
+        end
+        if (period > period_most) period_most = period;
+      end
+      note($sformatf("window %0d, cycles %0d to %0d: %.3f elements per cycle, page period up to %.2f", t, opening,
+                     closing, rate, period_most));
+      if (rate < rate_lowest) rate_lowest = rate;
+      if (period_most > period_highest) period_highest = period_most;
+      if (rate < rate_floor || period_most > period_ceiling) begin
+        windows_failing++;
+        if (windows_failing <= 8) begin
+          fail($sformatf("window %0d, cycles %0d to %0d: %.3f elements per cycle (floor %.2f), page period up to %.2f (ceiling %.2f)",
+                         t, opening, closing, rate, rate_floor, period_most, period_ceiling));
+        end
+      end
+    end
+
+    $display("FIGURE %s_pauses %0d", workload, pauses);
+    $display("FIGURE %s_trains %0d", workload, trains);
+    $display("FIGURE %s_cycles_lost_per_pause_most %.1f", workload, lost_most);
+    $display("FIGURE %s_trains_over_cost %0d", workload, trains_failing);
+    $display("FIGURE %s_window_elements_per_cycle_lowest %.3f", workload, rate_lowest);
+    $display("FIGURE %s_window_page_period_highest %.2f", workload, period_highest);
+    $display("FIGURE %s_windows_failing %0d", workload, windows_failing);
+    if (trains_failing > 8 || windows_failing > 8) begin
+      fail($sformatf("%0d trains over their cost and %0d windows below R, of %0d", trains_failing, windows_failing,
+                     trains));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
   task automatic test_registers();
@@ -1690,12 +2070,7 @@ module kvq_tb;
   function automatic logic [31:0] crc32_capture(input int words);
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
-    for (int w = 0; w < words; w++) begin
-      for (int k = 0; k < 64; k++) begin
-        crc ^= 32'(capture_data[w][8 * k +: 8]);
-        for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
-      end
-    end
+    for (int w = 0; w < words; w++) crc = crc32_word(crc, capture_data[w]);
     return ~crc;
   endfunction
 
@@ -2502,6 +2877,7 @@ module kvq_tb;
       "trickle":      test_trickle();
       "rate":         test_rate();
       "rate_pause":   test_rate_pause();
+      "rate_pauses":  test_rate_pauses();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -406,7 +406,7 @@ PASS is signed off.
 | `make handoff`, `make handoff-fault` | the hand-off views under build/handoff with their checks (doc/integration.rst, section 9); the second proves that each check rejects its bad input |
 | `make flat-timing-fault-taps` | flat timing on the routed top with its register tap renamed, which must fail |
 | `make xcheck`, `make xcheck-netlist`, `make xcheck-fault` | the four-state reset simulation in Icarus: no control output unknown after reset |
-| `make bench-datapaths8` | the testbench's rate runs (rotating tiles of every kind and width, one lane, a credit pause) built from a copy of the RTL with `QUANT_DATAPATHS` = 8 and from the RTL as delivered; in CI |
+| `make bench-datapaths8` | the testbench's rate runs (rotating tiles of every kind and width, one lane, a credit pause) built from a copy of the RTL with `QUANT_DATAPATHS` = 8 and from the RTL as delivered, and at 8 datapaths 384 credit pauses of 64 cycles on seven seeds, with the cost of each train of pauses and the rate 8,192 cycles after it (about 3 minutes with `RATE_THREADS=2`); in CI |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
 A stage reruns when the checksum of its inputs changes. The clock tree and
