@@ -1339,16 +1339,9 @@ each on the last round's reroute and extraction, and a round after the first
 is skipped when its database misses neither setup nor hold. A reroute must
 end with no router marker: the nets that its marker report names are routed
 again, every other wire kept, up to three times, and then the stage stops
-(flow/scripts/eco_drc_repair.tcl). In the first ``make signoff`` from a
-clean checkout the packer's second full route had ended with four markers,
-one of them a short, which the stage had taken as routed and sign-off failed
-in routing and LVS (run record "Run release_run"). In a scratch session
-that loaded that database the repair's first attempt cleared all four, but
-in the stage's own session of the next clean run three attempts each ended
-on the same four markers and the stage stopped (run record "Run
-release_run2: make signoff from a clean checkout, again", section 4); their
-cause, a pin on every M4 track of the packer's edges, is now kept out in the
-route stage (section 6.5). When the
+(flow/scripts/eco_drc_repair.tcl). Each round is a make target of its own
+and reads only the database and extraction that the round before saved, so
+a stage that is stopped resumes at the round it was in. When the
 repairs change nothing, the routed database stands as it was. The ECO
 extracts the new wires and writes its figures before and after each step to
 5_5_eco.rpt, 5_5_eco2.rpt and 5_5_eco3.rpt.
@@ -1450,7 +1443,14 @@ route and the lane's 6.66% after its tree step (run record "Where the
 partitions' hold cells sit", section 4).
 
 Global routing allows congestion at all levels. The partitions take 30
-extra iterations. The top takes 5, since more did not lower its overflow,
+extra iterations. They derate M2 by 55% and M3 by 40%, which carry every
+pin access (flow/scripts/route_layers.tcl). M4 and M5 are derated by 20%
+and 15% at the packer, and by 10% and 5% at the lane
+(flow/kvq_lane/route_capacity.tcl): the lane's statistics banks block M2 to
+M4 over 33 x 28 um at the core centre, and at the higher derating the
+router cleared the channels round them only by sending a clock net of the
+register tree round the lane, 155 ps late at four maxima rows (run record
+"Run release_run3", section 4). The top takes 5, since more did not lower its overflow,
 and it derates the layers' capacity by 10% rather than the platform's 25%,
 because its routes are long and sparse outside the west end of the spine.
 With these settings and clock nets on M5 to M7, the top's global route on the
