@@ -34,3 +34,25 @@ set_io_pin_constraint -region right:$band_y0-$band_y1 -pin_names [get_ports {eg_
 # The clock tap of the top's H-tree lands here.
 place_pin -pin_name clk -layer M4 -location [list $die_x0 [expr {$stream_y1 + 4}]] \
   -pin_size {0.084 0.024} -force_to_die_boundary
+
+# =============================================================================
+# Cell keep-out in front of the pin fields
+# =============================================================================
+# Nearly every M4 track of the stream and egress fields holds a pin, so the
+# pins' nets need the first microns of the core to change layer. Cells in the
+# first sites left them no room: the packer's full routes kept shorts on M4
+# between stream nets at x 0.57 to 0.71 um, at cells 0.1 to 0.3 um inside the
+# core (runs/release_run3.rst, section 3). No cell is placed within 2 um of
+# the core edge along either field.
+# The row-end tap cells are fixed, so the keep-out starts beside them.
+set keepout 2.0
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+set tap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]]
+set block [ord::get_db_block]
+foreach {x0 y0 x1 y1} [list \
+    [expr {$core_x0 + $tap_width}] $stream_y0 [expr {$core_x0 + $keepout}] $control_y1 \
+    [expr {$core_x1 - $keepout}] $band_y0 [expr {$core_x1 - $tap_width}] $band_y1] {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  puts [format "pin field keep-out: %.3f %.3f %.3f %.3f um" $x0 $y0 $x1 $y1]
+}
