@@ -72,7 +72,11 @@ and hold; the packer's 6 row carries the four markers that its sign-off run
 failed on (routing and LVS). The release_run2 rows are the same from the second
 clean run (runs/release_run2.rst), whose packer stage stopped after its
 second round's reroute on the same four markers; its packer row is round
-1's reroute.
+1's reroute. The release_run3 rows are the partitions rebuilt on the
+present RTL (runs/release_run3.rst): the lane's first and second global
+routes after repair, its detailed route and the ECO's extraction of it, and
+the packer's detailed route with the pin-band keep-out and its ECO rounds'
+reroutes, the second ending on one short.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -164,6 +168,12 @@ release_run        kvq_packer 6     +6.5     0        +3.1       -        4     
 release_run2       kvq_lane   5_5   -9.9     -24.5    +2.2       -        0      -
 release_run2       kvq_lane   6     +4.1     0        +3.6       -        0      7,398.8
 release_run2       kvq_packer 5_5   -3.5     -3.7     -0.2       -        0      -
+release_run3       kvq_lane   5_1   -106.2   -26,972  -83.7      0        -      -
+release_run3       kvq_lane   5_1   -37.0    -120.2   -2.7       0        -      -
+release_run3       kvq_lane   5_2   -3.3     -3.3     -15.8      -        0      -
+release_run3       kvq_packer 5_2   +2.2     0        -18.8      0        0      -
+release_run3       kvq_packer 5_5   -4.2     -4.7     -2.6       -        0      -
+release_run3       kvq_packer 5_5   -        -        -          -        1      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs
