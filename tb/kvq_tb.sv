@@ -2331,6 +2331,7 @@ module kvq_tb;
   endfunction
 
   function automatic void clear_expect();
+    stream_tiles = 0;
     for (int lane = 0; lane < LANE_COUNT; lane++) words_expected[lane] = 0;
     reset_scoreboard();
   endfunction
@@ -2613,19 +2614,59 @@ module kvq_tb;
     start = cycle + 3;
   endtask
 
-  // The page buffer full and the K/V input stopped by a credit stall
+  // The page buffer full and the K/V input stopped by a credit stall. Case
+  // reset_b alone fits in the block at 8 datapaths, so its first two tiles
+  // on each lane are replayed on new tokens until the input stops. The stop
+  // must outlast two tile periods, because a block with credits can stop
+  // the input for a while as a tile buffer waits for its drain.
   task automatic prepare_stall(output int start);
     int          waited;
+    int          stop_cycles;
+    int          words_before;
+    int          pages;
     logic [31:0] value;
 
     restart_block();
     load_case("reset_b");
     program_config();
-    credit_hold = 1'b1;
-    send_beats(0, beat_count);
+
+    // Stream of whole rotating tiles
+    pool_tiles = 2;
+    void'(analyse_tiles({config_mem[7], config_mem[6], config_mem[5], config_mem[4]}));
+    for (int i = 0; i < LANE_COUNT * TILE_BEATS * pool_tiles; i++) begin
+      int step;
+
+      step = i / LANE_COUNT;
+      if (int'(head_of(i)) % LANE_COUNT != i % LANE_COUNT || gap_of(i) != 0 || int'(stim_mem[i][543:542]) != step % 4
+          || tile_opens[i] != (step % TILE_BEATS == 0) || (tile_opens[i] && stim_mem[i][528:525] != 4'h0)) begin
+        fail($sformatf("case reset_b: beat %0d breaks the rotation of whole tiles", i));
+        return;
+      end
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      int page;
+
+      page = 0;
+      for (int i = 0; i < words_expected[lane] && page < pool_tiles; i++) begin
+        if (expect_mem[lane * MAX_WORDS + i][512]) pool_page[lane][page++] = i;
+      end
+      for (int tile = 0; tile < MAX_PAGES; tile++) stream_head[lane][tile] = tile % 16;
+    end
+    stream_tiles = MAX_PAGES;
+
+    // Credit stall
+    credit_hold  = 1'b1;
+    words_before = words_received;
+    stop_cycles  = 2 * 2048 / DATAPATHS;
+    send_beats(0, MAX_PAGES * LANE_COUNT * TILE_BEATS);
     waited = cycle;
-    while (kv_blocked_run < 100 && cycle < waited + 8000) @(negedge clk);
-    check(kv_blocked_run >= 100, "a credit stall did not stop the K/V input");
+    while (kv_blocked_run < stop_cycles && cycle < waited + 20000) @(negedge clk);
+    check(kv_blocked_run >= stop_cycles, $sformatf("a credit stall did not stop the K/V input for %0d cycles",
+                                                   stop_cycles));
+    pages = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) pages += pages_done[lane];
+    note($sformatf("credit stall: %0d beats accepted, %0d words and %0d pages sent, input stopped for %0d cycles",
+                   drive_next, words_received - words_before, pages, kv_blocked_run));
     reg_read(ADDR_STATUS, value);
     check(value[5] === 1'b1, $sformatf("STATUS reads 0x%08h in a credit stall, with no held words", value));
     reg_expect(ADDR_CREDIT_COUNT, '0, "CREDIT_COUNT in a credit stall");
