@@ -104,25 +104,30 @@ pause_job   = '8 rate_pauses_$(subst /,_,$(1)) +test=rate_pauses +workload=$(wor
   +seed=$(word 2,$(call rate_fields,$(1))) +pauses=$(word 3,$(call rate_fields,$(1))) \
   +window=$(word 4,$(call rate_fields,$(1)))'
 PAUSE_JOBS  = $(foreach run,$(RATE_PAUSE_RUNS),$(call pause_job,$(run)))
+
+# The reset rules at 8 datapaths, where the credit stall holds more beats
+RESET_SEEDS = 1 2 3
+RESET_JOBS  = $(foreach seed,$(RESET_SEEDS),'8 reset_rules_$(seed) +test=reset_rules +seed=$(seed)')
 RATE_JOBS   = $(foreach datapaths,8 4,$(foreach run,$(RATE_RUNS),$(call rate_job,$(datapaths),$(run))))
 
 # The runs share RATE_THREADS, longest first, and are then judged in order.
 # One passes only with exit status 0, a single BENCH PASS line, no line
-# holding FAIL and the datapath count of its build.
+# holding FAIL and, for a rate run, the datapath count of its build.
 bench-datapaths8:
 	$(MAKE) --no-print-directory -j 2 $(RATE_DIR)/datapaths8/kvq_tb $(RATE_DIR)/datapaths4/kvq_tb
-	@rm -f $(RATE_DIR)/datapaths*/rate*.log $(RATE_DIR)/datapaths*/rate*.log.status
-	@printf '%s\n' $(PAUSE_JOBS) $(RATE_JOBS) | xargs -L 1 -P $(RATE_THREADS) sh -c \
+	@rm -f $(RATE_DIR)/datapaths*/rate*.log* $(RATE_DIR)/datapaths*/reset*.log*
+	@printf '%s\n' $(PAUSE_JOBS) $(RATE_JOBS) $(RESET_JOBS) | xargs -L 1 -P $(RATE_THREADS) sh -c \
 	  'datapaths=$$1 log=$(RATE_DIR)/datapaths$$1/$$2.log; shift 2; \
 	   $(RATE_DIR)/datapaths$$datapaths/kvq_tb "$$@" > $$log 2>&1; echo $$? > $$log.status' run
 	@failed=""; \
-	for job in $(RATE_JOBS) $(PAUSE_JOBS); do \
+	for job in $(RATE_JOBS) $(PAUSE_JOBS) $(RESET_JOBS); do \
 	  set -- $$job; datapaths=$$1; name=$$2; shift 2; \
 	  log=$(RATE_DIR)/datapaths$$datapaths/$$name.log; \
 	  echo "RUN datapaths $$datapaths $$*"; \
 	  if test "$$(cat $$log.status 2>/dev/null)" = 0 \
 	      && test "$$(grep -c '^BENCH PASS$$' $$log)" = 1 && ! grep -q FAIL $$log \
-	      && grep -q "^FIGURE datapaths $$datapaths$$" $$log; then result=PASS; \
+	      && { case $$name in reset_rules_*) true;; *) grep -q "^FIGURE datapaths $$datapaths$$" $$log;; esac; }; \
+	  then result=PASS; \
 	  else result=FAIL; failed="$$failed $$datapaths:$$name"; fi; \
 	  grep -E '^(FIGURE|ERROR|BENCH|%)' $$log | grep -v '^FIGURE datapaths'; \
 	  echo "RUN $$result"; \
