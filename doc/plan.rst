@@ -839,6 +839,13 @@ make signoff from a clean checkout, again", section 5). The lane's pins
 stand 288 nm apart or more, and the top's are not in such a field; neither
 sets the keep-out.
 
+The pin nets must then change layer in the first microns of the core, so no
+cell is placed within 2 um of the core edge along either field, beside the
+row-end tap cells (a placement blockage in flow/kvq_packer/pins.tcl). With
+cells in the first sites, a full route of the packer kept one M4 short
+between stream nets at a hold buffer 0.11 um inside the core (run record
+"Run release_run3", section 3).
+
 6.6 Macros
 ----------
 

@@ -156,11 +156,17 @@ arrive up to 58 ps after the mean. The detailed route reached 0 markers in
    ===================== ========= ========= ========= ===============
    routed                -3.3      -3.3      -15.8     0
    round 1 repairs       +3.1      0         +0.9      -
+   round 1 reroute       -9.6      -20.6     +2.0      0
    ===================== ========= ========= ========= ===============
 
 Round 1 put in 375 delay cells; two inputs stay short of the 5 ps hold
-margin (``lane[1]`` 0.9 ps, ``ready`` 3.7 ps). Its full reroute was
-running at the time of this record.
+margin (``lane[1]`` 0.9 ps, ``ready`` 3.7 ps). Its full reroute took 77
+minutes. Round 2 was running at the time of this record.
+
+The placement pictures runs/kvq_lane_placed.png and
+runs/kvq_packer_placed.png are this run's (the lane's second start and the
+packer's rebuild with the cell keep-out); the routed pictures and the top's
+are still those of the last full pass.
 
 5 Not checked
 =============
