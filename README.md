@@ -32,15 +32,15 @@ simulation-only assertion code.
 
 Run release_run3 (runs/release_run3.rst) rebuilds the partitions on the
 present RTL from a clean checkout with the release command. The packer's
-route with M3 and M5 kept out of its pin bands reached 0 router markers, but the full reroute of its
-second ECO round ended with one short on M4 in the west stream field, at
+route with M3 and M5 kept out of its pin bands reached 0 router markers,
+but the full reroute of its second ECO round ended with one short on M4 in the west stream field, at
 cells in the first sites of the core. The packer now keeps every cell 2 um
 clear of the core edge along its pin fields and is being built again from
 placement. The lane's route, with M4 and M5 derated less so that no clock
 net of the register tree goes round the statistics banks, reached 0
 markers, and its ECO stage is running. No sign-off run of this run has
-been made yet. The top has not been rebuilt on the new lane, and the release run, which
-must pass at every level from one clean checkout, is open.
+been made yet. The top has not been rebuilt on the new lane, and the
+release run, which must pass at every level from one clean checkout, is open.
 
 The die is 378.000 x 293.760 um, 111,041.28 um2 (1.287:1), with the lane at
 139.536 x 129.600 um and the packer at 65.664 x 293.760 um (doc/plan.rst,
@@ -89,12 +89,12 @@ Closed:
   the logic, of any length and in four-state simulation
   (`make assertion-fault`, in CI).
 * The rates at 8 datapaths, in simulation (`make bench-datapaths8`, in CI,
-  RATES PASS on commit `55eaa44`): 32.000 elements per cycle and a page
+  RATES PASS on commit `785b683`): 32.000 elements per cycle and a page
   every 256 cycles per lane for INT8 and INT4 keys, values and a mix
   rotating over the lanes, 8.000 on one lane, and 32.000 after credit
   pauses, and the reset rules at 8 datapaths, whose credit stall now fills
-  the block (1,295 beats at 8, 1,051 at 4). Over 384 pauses of 64 cycles on seven seeds a train of pauses cost
-  the K/V port at most 16 cycles a pause, and every window from 8,192
+  the block (1,295 beats at 8, 1,051 at 4). Over 384 pauses of 64 cycles
+  on seven seeds a train of pauses cost the K/V port at most 16 cycles a pause, and every window from 8,192
   cycles after a pause ran at 32.000. Every rate at 4 datapaths is
   unchanged.
 * The project's own checks: scan flush through all 12 chains, the four-state
@@ -150,8 +150,8 @@ Open (signoff/pending lists the misses with their figures):
 * Tests and their known misses:
   * The lane's mutant 17 (`!key_fill_read` held at 0 in `copy_last_pair`)
     survives the lane's bench at 4 datapaths. `make bench-datapaths8` kills
-    it (INT8 and INT4 keys fall to 31.752 elements per cycle with 258-cycle
-    pages), but sign-off's mutant run does not run at 8 datapaths.
+    it (on commit `785b683` with the mutation applied, INT8 and INT4 keys
+    fall to 31.752 elements per cycle with 258-cycle pages), but sign-off's mutant run does not run at 8 datapaths.
   * The reset rules' credit stall takes the input as stopped after two tile
     periods without a beat (1,024 cycles at 4 datapaths, 512 at 8), a
     figure measured on the design rather than given by the specification,
