@@ -74,8 +74,8 @@ clean run (runs/release_run2.rst), whose packer stage stopped after its
 second round's reroute on the same four markers; its packer row is round
 1's reroute. The release_run3 rows are the partitions rebuilt on the
 present RTL (runs/release_run3.rst): the lane's first and second global
-routes after repair, its detailed route on the ECO's extraction, round 1's
-reroute, and
+routes after repair, its detailed route on the ECO's extraction, rounds 1 and 2's
+reroutes, and
 the packer's detailed route with the pin-band keep-out and its ECO rounds'
 reroutes, the second ending on one short.
 
@@ -173,6 +173,7 @@ release_run3       kvq_lane   5_1   -106.2   -26,972  -83.7      0        -     
 release_run3       kvq_lane   5_1   -37.0    -120.2   -2.7       0        -      -
 release_run3       kvq_lane   5_2   -3.3     -3.3     -15.8      -        0      -
 release_run3       kvq_lane   5_5   -9.6     -20.6    +2.0       -        0      -
+release_run3       kvq_lane   5_5   +3.0     0        +2.6       -        0      -
 release_run3       kvq_packer 5_2   +2.2     0        -18.8      0        0      -
 release_run3       kvq_packer 5_5   -4.2     -4.7     -2.6       -        0      -
 release_run3       kvq_packer 5_5   -        -        -          -        1      -

@@ -157,20 +157,39 @@ arrive up to 58 ps after the mean. The detailed route reached 0 markers in
    routed                -3.3      -3.3      -15.8     0
    round 1 repairs       +3.1      0         +0.9      -
    round 1 reroute       -9.6      -20.6     +2.0      0
+   round 2 repairs       +3.8      0         +0.5      -
+   round 2 reroute       +3.0      0         +2.6      0
    ===================== ========= ========= ========= ===============
 
-Round 1 put in 375 delay cells; two inputs stay short of the 5 ps hold
-margin (``lane[1]`` 0.9 ps, ``ready`` 3.7 ps). Its full reroute took 77
-minutes. Round 2 was running at the time of this record.
+Round 1 put in 375 delay cells and round 2 another 22; two inputs stay
+short of the 5 ps hold margin (``lane[1]`` 0.5 ps, ``ready`` 2.9 ps after
+round 2). The full reroutes took 77 and 83 minutes. Round 2's database
+missed neither setup nor hold, so round 3 did nothing. The threshold swap
+kept 4 SLVT cells and gave setup +5.2 ps at the slow corner and hold
++3.2 ps at the fast corner, and the final stage, the views (mean register
+latency 312.2 ps at the slow corner) and the sign-off run followed.
 
-The placement pictures runs/kvq_lane_placed.png and
+Its sign-off run with the release bars gives::
+
+  SIGNOFF FAIL kvq_lane (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+  FAIL  record       18 of 19 items passed, 0 s
+          fail wire_length_um: 3.2061e+05, recorded as 3.1403e+05 (within 6.28e+03)
+
+with setup +5.2 ps and hold +3.2 ps at the worst corner and mode, power
+51.9 mW at TT (estimate) and 7,437.2 um2 of cells. Every check of the
+layout passes; the record check compares the run's figures with
+runs/signoff.csv, which still holds the last full pass's lane (wire length
+314,026 um against 320,610 um now, 2.1% against 2%). The lane's rows of that
+file are to be restated from this run.
+
+The pictures runs/kvq_lane_placed.png, runs/kvq_lane_routed.png and
 runs/kvq_packer_placed.png are this run's (the lane's second start and the
-packer's rebuild with the cell keep-out); the routed pictures and the top's
-are still those of the last full pass.
+packer's rebuild with the cell keep-out); the packer's routed picture and
+the top's are still those of the last full pass.
 
 5 Not checked
 =============
 
-No sign-off run has been made on either partition of this run, and the top
-has not been built. The hold-buffer share of the lane after 1,590 hold
+The packer's rebuild was in its detailed route when this record was
+written, and the top has not been built. The hold-buffer share of the lane after 1,590 hold
 buffers at global route is not yet counted.

@@ -36,10 +36,12 @@ route with M3 and M5 kept out of its pin bands reached 0 router markers,
 but the full reroute of its second ECO round ended with one short on M4 in the west stream field, at
 cells in the first sites of the core. The packer now keeps every cell 2 um
 clear of the core edge along its pin fields and is being built again from
-placement. The lane's route, with M4 and M5 derated less so that no clock
-net of the register tree goes round the statistics banks, reached 0
-markers, and its ECO stage is running. No sign-off run of this run has
-been made yet. The top has not been rebuilt on the new lane, and the
+placement. The lane, with M4 and M5 derated less at global route so that
+no clock net of the register tree goes round the statistics banks, routed
+to 0 markers and went through its ECO, threshold swap, final and views
+stages. Its sign-off run with the release bars passes 28 checks (setup
++5.2 ps, hold +3.2 ps) and fails `record`: runs/signoff.csv still holds the
+last full pass's lane, and the wire length is 2.1% above it against 2%. The top has not been rebuilt on the new lane, and the
 release run, which must pass at every level from one clean checkout, is open.
 
 The die is 378.000 x 293.760 um, 111,041.28 um2 (1.287:1), with the lane at
