@@ -169,7 +169,7 @@ kept 4 SLVT cells and gave setup +5.2 ps at the slow corner and hold
 +3.2 ps at the fast corner, and the final stage, the views (mean register
 latency 312.2 ps at the slow corner) and the sign-off run followed.
 
-Its sign-off run with the release bars gives::
+Its sign-off run with the release bars gives (runs/signoff_release3_kvq_lane.txt)::
 
   SIGNOFF FAIL kvq_lane (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
   FAIL  record       18 of 19 items passed, 0 s
