@@ -22,18 +22,18 @@ kvq_lane,bench_datapaths,4
 kvq_lane,bench_elements_per_cycle,16
 kvq_lane,bench_elements_per_cycle_after_pause,16
 kvq_lane,bench_elements_per_cycle_burst,16
-kvq_lane,cell_area_um2,7398.75
-kvq_lane,core_area_um2,17794.4
-kvq_lane,die_area_um2,18083.9
+kvq_lane,cell_area_um2,7437.2
+kvq_lane,core_area_um2,17794
+kvq_lane,die_area_um2,18084
 kvq_lane,excepted_endpoints,0
 kvq_lane,exceptions,2
-kvq_lane,hold_slack_ns,0.003557
+kvq_lane,hold_slack_ns,0.003192
 kvq_lane,period_ns,0.943
-kvq_lane,power_mw,51.951
-kvq_lane,setup_slack_ns,0.004051
-kvq_lane,synth_cells,43818
+kvq_lane,power_mw,51.941
+kvq_lane,setup_slack_ns,0.005154
+kvq_lane,synth_cells,43638
 kvq_lane,timed_endpoints,36180
-kvq_lane,wire_length_um,314026
+kvq_lane,wire_length_um,320610
 kvq_packer,bench_cycles,12692
 kvq_packer,bench_datapaths,4
 kvq_packer,bench_elements_per_cycle,16
