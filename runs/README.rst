@@ -77,7 +77,10 @@ present RTL (runs/release_run3.rst): the lane's first and second global
 routes after repair, its detailed route on the ECO's extraction, rounds 1 and 2's
 reroutes, and
 the packer's detailed route with the pin-band keep-out and its ECO rounds'
-reroutes, the second ending on one short.
+reroutes, the second ending on one short. The release_run4 rows are the
+partitions built again from a clean checkout on the same inputs
+(runs/release_run4.rst): each level's global route after repair and its
+detailed route on the ECO stage's extraction.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -177,6 +180,10 @@ release_run3       kvq_lane   5_5   +3.0     0        +2.6       -        0     
 release_run3       kvq_packer 5_2   +2.2     0        -18.8      0        0      -
 release_run3       kvq_packer 5_5   -4.2     -4.7     -2.6       -        0      -
 release_run3       kvq_packer 5_5   -        -        -          -        1      -
+release_run4       kvq_lane   5_1   -37.0    -120.2   -2.7       0        -      -
+release_run4       kvq_lane   5_2   -3.3     -3.3     -15.8      -        0      -
+release_run4       kvq_packer 5_1   -12.9    -12.9    +5.0       0        -      -
+release_run4       kvq_packer 5_2   -10.4    -13.1    -20.0      -        0      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

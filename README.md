@@ -15,8 +15,9 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 ## Status
 
 The RTL as delivered is that of commit `97a5831`. The run figures in this
-section come from run release_run3, on commits `a37396a` (lane) and
-`1ea3f27` (packer).
+section come from runs release_run3 and release_run4, whose stage inputs
+are those of commit `1ea3f27` (the lane's since commit `a37396a`); the
+commits after it change no stage input.
 
 **No level is signed off on the RTL as delivered, and no release is made.**
 The last full pass (runs vt_swap and top_porthold, on the RTL of commit
@@ -44,11 +45,17 @@ stages. Its sign-off run with the release bars passes 28 checks (setup
 lane (wire length 2.1% above it, against 2%). runs/signoff.csv now holds
 that run's lane figures, written from its verdict excerpt
 (runs/signoff_release3_kvq_lane.txt) by scripts/record_rows.py, so that a
-rebuild's sign-off run is judged against them. Run release_run4 rebuilds
-both partitions from a clean checkout of commit `1e1bb0e`, since the build
-of release_run3 was lost. The top has not been rebuilt on the new lane, and
-the release run, which must pass at every level from one clean checkout, is
-open.
+rebuild's sign-off run is judged against them.
+
+Run release_run4 (runs/release_run4.rst) builds both partitions again from
+a clean checkout of commit `1e1bb0e`, since the build of release_run3 was
+lost. It repeats release_run3 as far as it has gone: the same placement
+pictures (same files) and the lane's routed database at the same figures
+(setup -3.3 ps, hold -15.8 ps, 0 markers). The packer, with its cell
+keep-out, routed to 0 markers in 8 passes. Both levels were in their first
+ECO round's reroute when this was written, with no later stage run. The
+top has not been rebuilt on the new lane, and the release run, which must
+pass at every level from one clean checkout, is open.
 
 The die is 378.000 x 293.760 um, 111,041.28 um2 (1.287:1), with the lane at
 139.536 x 129.600 um and the packer at 65.664 x 293.760 um (doc/plan.rst,
@@ -131,10 +138,11 @@ Open (signoff/pending lists the misses with their figures):
 * No level is signed off on the present RTL, and no release is made
   (Status above).
 * The packer's cell keep-out along its pin fields (flow/kvq_packer/pins.tcl,
-  2 um from the core edge) is not yet proven on a routed database. Without
-  it the full reroute of the packer's second ECO round kept one M4 short
-  between two stream nets at a hold buffer 0.11 um inside the core, and the
-  route stage's last 40 passes had kept one in the same place
+  2 um from the core edge) is proven on the route stage (0 markers in 8
+  passes, run release_run4) but not yet on an ECO round's full reroute.
+  Without it the full reroute of the packer's second ECO round kept one M4
+  short between two stream nets at a hold buffer 0.11 um inside the core,
+  and the route stage's last 40 passes had kept one in the same place
   (runs/release_run3.rst, section 3).
 * The hold-buffer figures of the top (7.89%) and the block (7.86%) leave out
   the top's 16 port-hold delay cells of run top_porthold (at most 0.06
@@ -152,7 +160,12 @@ Open (signoff/pending lists the misses with their figures):
   pin-access markers on M2, and each ECO round routes the level again in
   full (about 100 minutes on the packer on 6 threads), since incremental
   reroutes stopped on DRT-1231 at unchanged cells (runs/route_time.rst,
-  runs/eco_trial.rst).
+  runs/eco_trial.rst). On the machine of run release_run4 the lane's and
+  the packer's detailed routes took 148 and 157 minutes; the lane's took
+  68 minutes in release_run3 on the same inputs, with the same passes.
+  With two ECO rounds a level, each a full route, `make signoff` from a
+  clean checkout then takes well over eight hours (an estimate from these
+  route stages; no ECO round has been timed on that machine yet).
 * `QUANT_DATAPATHS` is 4, not the planned 8, and the block has 211,190
   synthesized cells (doc/plan.rst, section 1.1).
 * Tests and their known misses:
