@@ -117,6 +117,9 @@ reroutes 1,877 nets, all of them from the guides, as every round does
 =============
 
 When this record was written both levels were in the reroute of their
-first ECO round. The rest of the run (the rounds' reroutes, threshold
+first ECO round, which routes every net again from the guides: the lane
+at its third pass, after 10,008 and 1,776 markers in passes 0 and 1, and
+the packer at its fourth, after 6,797, 1,289 and 1,190 markers, 1 h 45 min and
+1 h 50 min in. A stopped round starts again with its repairs. The rest of the run (the rounds' reroutes, threshold
 swap, final, views and sign-off runs of both partitions, then the top) had
 not run, so none of its figures are given here.
