@@ -1342,8 +1342,11 @@ incremental reroutes, which keep the untouched wires, stopped on DRT-1231
 at cells that no repair had changed in nine of ten attempts (run record
 "ECO runs on the packer's routed database", section 6). The stage runs
 three rounds on the partitions and two on the top (flow/jamuna_kvq/eco.mk),
-each on the last round's reroute and extraction, and a round after the first
-is skipped when its database misses neither setup nor hold. A reroute must
+each on the last round's reroute and extraction. A round after the first
+is skipped when its database misses no hold and misses setup by no more
+than ECO_SETUP_FLOOR (10 ps, flow/eco.mk): the threshold swap described
+below closes such a miss without moving a wire, where a further round
+routes the whole level again. A reroute must
 end with no router marker: the nets that its marker report names are routed
 again, every other wire kept, up to three times, and then the stage stops
 (flow/scripts/eco_drc_repair.tcl). Each round is a make target of its own

@@ -32,6 +32,14 @@ export ECO_PORT_DRIVER  = BUFx4_ASAP7_75t_L
 # incremental.
 export ECO_FULL_ROUNDS = 1 2 3
 
+# A round after the first runs only where the last reroute left a hold miss
+# or a setup miss deeper than this floor, in ps. A smaller setup miss is left
+# to the threshold swap (flow/vt.mk), which changes no wire: it brought the
+# lane from -8.6 to +5.2 ps in run vt_swap (runs/vt_swap.rst), where a round
+# routes the whole level again (148 minutes for the lane's route stage at
+# nine threads in run release_run4).
+export ECO_SETUP_FLOOR = -10
+
 # A reroute must end with no router marker: the nets that its markers name
 # are routed again, every other wire kept, up to this many times, and then
 # the stage stops (flow/scripts/eco_drc_repair.tcl).

@@ -30,15 +30,22 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_A
 note "ECO round $round on [[ord::get_db_block] getName], $input_odb with parasitics from $input_spef (one RC corner for both timing corners)"
 figures before
 
-# A later round has work only where the reroute left a miss. On the packer,
-# the stage's figures on its own extraction came within 1.1 ps of sign-off's
-# (setup -4.3 against -4.2 ps, hold +0.1 against +1.2 ps).
-if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  file copy -force $::env(RESULTS_DIR)/$input_odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $spef $::env(RESULTS_DIR)/5_5_eco.spef
-  note "no setup or hold miss after the last reroute, so no further round"
-  close $report
-  exit
+# A later round has work only where the reroute left a hold miss or a setup
+# miss deeper than ECO_SETUP_FLOOR (flow/eco.mk); a smaller setup miss is left
+# to the threshold swap, which changes no wire. On the packer, the stage's
+# figures on its own extraction came within 1.1 ps of sign-off's (setup -4.3
+# against -4.2 ps, hold +0.1 against +1.2 ps).
+if {$round > 1} {
+  set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_left  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup_left >= $::env(ECO_SETUP_FLOOR) && $hold_left >= 0} {
+    file copy -force $::env(RESULTS_DIR)/$input_odb $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $spef $::env(RESULTS_DIR)/5_5_eco.spef
+    note [format "setup %.1f ps (floor %s ps) and hold %.1f ps after the last reroute, so no further round" \
+      $setup_left $::env(ECO_SETUP_FLOOR) $hold_left]
+    close $report
+    exit
+  }
 }
 
 # =============================================================================
