@@ -190,7 +190,8 @@ ECO_ACCESS_ATTEMPTS = 5
 logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 define eco_round
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco$(2) ECO_ROUND=$(2)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco$(2) ECO_ROUND=$(2) \
+	  $(if $(ECO_PORT_SLEW_LIMIT_$(1)),ECO_PORT_SLEW_LIMIT=$(ECO_PORT_SLEW_LIMIT_$(1)))
 	rm -f $(call results,$(1))/5_6_eco_access.txt
 	if [ -f $(call results,$(1))/5_5_eco_placed.odb ]; then \
 	  routed=0; \

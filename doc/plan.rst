@@ -1334,7 +1334,12 @@ Extraction runs in a separate session, because it rewrites the wires in
 place and the router would then find every untouched net broken (run record
 "ECO runs on the packer's routed database"). flow/scripts/eco.tcl reads
 the SDC and the extracted parasitics, keeps the port nets and their cells as
-they are, and runs an incremental global route. It then rebalances the top's
+they are, and runs an incremental global route. An output port whose slew
+exceeds the outputs' limit less the 20% repair margin, from a driver 30 um
+or more away, gets a BUFx12f beside it, 3 um inside the core at the port's
+height, which then drives only the port's load (flow/scripts/eco_port_buffers.tcl, settings in flow/eco.mk):
+the repairs cannot reach such a slew, since they leave the port nets as they
+are. It then rebalances the top's
 clock (section 5.2), repairs slew and capacitance, setup and hold, and
 legalizes only the cells that were added or changed. The reroute runs in an
 OpenROAD session of its own, and routes every net again from the guides:

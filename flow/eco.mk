@@ -44,3 +44,22 @@ export ECO_SETUP_FLOOR = -10
 # are routed again, every other wire kept, up to this many times, and then
 # the stage stops (flow/scripts/eco_drc_repair.tcl).
 export ECO_DRC_ATTEMPTS = 3
+
+# An output port whose slew exceeds the outputs' limit (ps) less
+# ECO_SLEW_MARGIN, and whose driver stands at least ECO_PORT_BUFFER_REACH um
+# from it, gets a buffer of ECO_PORT_BUFFER beside it, ECO_PORT_BUFFER_INSET
+# um inside the core, since the repairs leave the port nets as they are
+# (flow/scripts/eco_port_buffers.tcl); a nearer driver is left to the
+# repairs, which may resize it. The partitions' constraints hold every output
+# to 150 ps; a level's own ECO_PORT_SLEW_LIMIT_<level>, set for the top in
+# flow/jamuna_kvq/eco.mk, overrides it from the Makefile. On the placed
+# databases of run release_run5 (placement parasitics), the packer's
+# st_credits[3] and [4] read 173 and 169 ps from drivers about 59 um away;
+# the lane's out_data[111] and [127], whose BUFx24 drivers stand 19 to 21 um
+# away, read 130 and 122 ps, and met the limit at sign-off in run
+# release_run4 without a buffer. A BUFx12f beside the port gives 86 ps on
+# the lane's 65 fF loads, where a BUFx6f gives 150 ps.
+export ECO_PORT_SLEW_LIMIT   = 150
+export ECO_PORT_BUFFER       = BUFx12f_ASAP7_75t_L
+export ECO_PORT_BUFFER_INSET = 3
+export ECO_PORT_BUFFER_REACH = 30

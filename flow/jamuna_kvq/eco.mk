@@ -30,3 +30,8 @@ export ECO_LAUNCH_CLOCK_DELAY = 0
 # arrived 9.3 ps earlier at SS than the top's own, and reg_wdata[25] missed
 # hold by 2.9 ps in flat timing with 5.9 ps in the ECO's.
 export ECO_PORT_HOLD_EXTRA = 10
+
+# The top's constraints hold every pin, its outputs too, to 200 ps
+# (flow/sdc/jamuna_kvq.sdc); the ECO's port buffers take that limit
+# (flow/eco.mk).
+ECO_PORT_SLEW_LIMIT_jamuna_kvq = 200

@@ -76,9 +76,10 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
 
-# The repairs leave the port nets as they are. Their cells stay free, since
-# hold repair inserts nothing after a cell that is not to be touched, and
-# the packer's inputs kept -19.4 ps that way.
+# The repairs leave the port nets as they are; an output whose slew misses
+# gets a buffer beside its port first (eco_port_buffers.tcl, below). The
+# port nets' cells stay free, since hold repair inserts nothing after a cell
+# that is not to be touched, and the packer's inputs kept -19.4 ps that way.
 set held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -117,6 +118,13 @@ if {$round == 1} {
 }
 read_spef $spef
 figures reread
+
+# Output ports whose slew misses get a buffer beside them
+# (flow/scripts/eco_port_buffers.tcl).
+source $::env(FLOW_DIR)/scripts/eco_port_buffers.tcl
+if {[eco_port_buffers held] > 0} {
+  figures ports
+}
 
 # A level may first rebalance its clock on the extracted wires.
 if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
