@@ -79,8 +79,11 @@ reroutes, and
 the packer's detailed route with the pin-band keep-out and its ECO rounds'
 reroutes, the second ending on one short. The release_run4 rows are the
 partitions built again from a clean checkout on the same inputs
-(runs/release_run4.rst): each level's global route after repair and its
-detailed route on the ECO stage's extraction.
+(runs/release_run4.rst): each level's global route after repair, its
+detailed route on the ECO stage's extraction, round 1's reroute, the
+threshold swap (slow-corner setup, fast-corner hold) and, for the lane, the
+sign-off run's slack and hold. The packer's sign-off run failed on one
+output slew (runs/release_run4.rst, section 5).
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -184,6 +187,11 @@ release_run4       kvq_lane   5_1   -37.0    -120.2   -2.7       0        -     
 release_run4       kvq_lane   5_2   -3.3     -3.3     -15.8      -        0      -
 release_run4       kvq_packer 5_1   -12.9    -12.9    +5.0       0        -      -
 release_run4       kvq_packer 5_2   -10.4    -13.1    -20.0      -        0      -
+release_run4       kvq_lane   5_5   -9.6     -20.6    +2.0       -        0      -
+release_run4       kvq_lane   5_7   +5.8     0        +3.4 (FF)  -        -      -
+release_run4       kvq_lane   6     +5.8     0        +3.4       -        0      7,430
+release_run4       kvq_packer 5_5   -4.6     -13.4    +1.6       -        0      -
+release_run4       kvq_packer 5_7   +5.1     0        +2.5 (FF)  -        -      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

@@ -113,13 +113,76 @@ Round 1 changed 378 cells (242 delay cells at hold misses among them) and
 reroutes 1,877 nets, all of them from the guides, as every round does
 (flow/eco.mk).
 
-5 Not reached
-=============
+5 ECO round 1, threshold swap and sign-off
+==========================================
 
-When this record was written both levels were in the reroute of their
-first ECO round, which routes every net again from the guides: the lane
-at its third pass, after 10,008 and 1,776 markers in passes 0 and 1, and
-the packer at its fourth, after 6,797, 1,289 and 1,190 markers, 1 h 45 min and
-1 h 50 min in. A stopped round starts again with its repairs. The rest of the run (the rounds' reroutes, threshold
-swap, final, views and sign-off runs of both partitions, then the top) had
-not run, so none of its figures are given here.
+Commit ``753034b`` (ECO_SETUP_FLOOR, flow/eco.mk) came into the clone while
+both levels were in the reroute of their first ECO round. It changes the
+ECO stage's inputs, so the stage started again with round 1's repairs, on
+the same routed databases; the figures below are those of that start.
+The build and its logs were lost with the machine after the sign-off runs,
+before this record was committed; the figures were read from the stage
+reports and the sign-off logs while they stood.
+
+.. table:: ECO round 1 and threshold swap (ECO extraction, slow corner)
+
+   ============================= ================= =================
+   Step                          Lane              Packer
+   ============================= ================= =================
+   round 1 repairs, setup/hold   +3.1 / +0.9 ps    +4.3 / +5.0 ps
+   cells changed, nets rerouted  522, 2,779        378, 1,877
+   full reroute                  138 min, 7 passes 167 min, 16 passes
+   peak memory of the reroute    19.0 GB           15.0 GB
+   after the reroute, setup      -9.6 ps           -4.6 ps
+   (TNS)                         (-20.6 ps)        (-13.4 ps)
+   after the reroute, hold       +2.0 ps           +1.6 ps
+   round 2                       skipped           skipped
+   threshold swap, slow setup    -9.0 to +5.8 ps   to +5.1 ps
+   SLVT cells                    7                 6
+   threshold swap, fast hold     +3.4 ps           +2.5 ps
+   ============================= ================= =================
+
+The lane's reroute passes left 16,328, 2,243, 1,530, 51, 3, 3 and 0 markers
+(36, 40, 30, 16, 3, 1 and 4 minutes); the packer's 10,562, 1,545, 1,407,
+189, 78, 19, 5, 5, then 1 for six passes, 4 and 0. The packer's cell
+keep-out therefore also holds on an ECO round's full reroute. Round 2 was
+skipped on both levels by the floor: setup within 10 ps and no hold miss
+after the reroute. The lane's figures after round 1's reroute (setup
+-9.6 ps, TNS -20.6 ps, hold +2.0 ps) are those of release_run3's round 1.
+release_run3 then ran a second round (setup +3.0 ps), which the floor now
+skips, so the lane's sign-off figures below differ from release_run3's
+(setup +5.2 ps and hold +3.2 ps). The first start's reroute, stopped by
+the commit, had left 10,008 markers after pass 0 where this start left
+16,328; the cause was not looked into before the build was lost.
+
+Sign-off runs with the release bars (``signoff run -j 3 --release`` and
+``-j 6``):
+
+* kvq_lane: SIGNOFF PASS, 29 checks passed; record check 19 of 19 rows
+  against the rows restated from release_run3. Figures: setup +5.8 ps,
+  hold +3.4 ps, cell area 7,430 um2, wire length 3.205e5 um, power
+  51.943 mW at TT (estimate), 36,180 timed endpoints.
+* kvq_packer: SIGNOFF FAIL, 28 checks passed, electrical failed: the slew
+  at the output port ``st_credits[4]`` was 0.2613 ns at SS, 0.2563 ns at TT
+  and 0.2536 ns at FF against the 0.15 ns limit, in both modes.
+
+The packer's miss: the port's driver, a BUFx24 at (0.86, 105.57) um beside
+its register, drives the port at y 164.59 um on the west edge, about 59 um
+away, through the wire along the stream pin field. The ECO's repairs hold
+every port net as it is (flow/scripts/eco.tcl), so no round could reach it;
+the stage's own figures showed 2 slew pins before and after round 1's
+repairs and 1 after the reroute. The same port was the packer's worst
+setup path at global route. A trial outside the flow, on a copy of the
+ECO database, released that one net to repair_design: the resizer found
+the violation and inserted nothing. A second trial, a buffer put by hand
+beside the port and an incremental reroute, had not ended when the machine
+was lost.
+
+The fix, in commit ``4fe6b9c``, puts a BUFx12f beside each output port
+whose slew exceeds the limit less the repair margin and whose driver stands
+30 um or more away, before the round's repairs (flow/scripts/
+eco_port_buffers.tcl); run release_run5 (runs/release_run5.rst) builds the
+partitions with it.
+
+The top was started on these partitions and reached placement before the
+machine was lost; none of its figures are given.
