@@ -83,7 +83,9 @@ partitions built again from a clean checkout on the same inputs
 detailed route on the ECO stage's extraction, round 1's reroute, the
 threshold swap (slow-corner setup, fast-corner hold) and, for the lane, the
 sign-off run's slack and hold. The packer's sign-off run failed on one
-output slew (runs/release_run4.rst, section 5).
+output slew (runs/release_run4.rst, section 5). The release_run5 rows are
+the partitions built again with the ECO's port buffers
+(runs/release_run5.rst): each level's global route after repair.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -192,6 +194,8 @@ release_run4       kvq_lane   5_7   +5.8     0        +3.4 (FF)  -        -     
 release_run4       kvq_lane   6     +5.8     0        +3.4       -        0      7,430
 release_run4       kvq_packer 5_5   -4.6     -13.4    +1.6       -        0      -
 release_run4       kvq_packer 5_7   +5.1     0        +2.5 (FF)  -        -      -
+release_run5       kvq_lane   5_1   -37.0    -120.2   -2.7       0        -      -
+release_run5       kvq_packer 5_1   -12.9    -12.9    +5.0       0        -      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs
