@@ -1339,7 +1339,9 @@ exceeds the outputs' limit less the 20% repair margin, from a driver 30 um
 or more away, gets a BUFx12f beside it, 3 um inside the core at the port's
 height, which then drives only the port's load (flow/scripts/eco_port_buffers.tcl, settings in flow/eco.mk):
 the repairs cannot reach such a slew, since they leave the port nets as they
-are. It then rebalances the top's
+are. The cells go in through the database before the parasitic estimator
+starts, and a round that buffers a port estimates the nets that its repairs
+change from placement, since the new nets have no global-route guide. It then rebalances the top's
 clock (section 5.2), repairs slew and capacitance, setup and hold, and
 legalizes only the cells that were added or changed. The reroute runs in an
 OpenROAD session of its own, and routes every net again from the guides:

@@ -88,6 +88,20 @@ foreach bterm [$block getBTerms] {
   lappend held $net
 }
 
+# Output ports whose slew misses get a buffer beside them
+# (flow/scripts/eco_port_buffers.tcl), on the extracted parasitics. The cells
+# go in through the database before the estimator starts: after it, its
+# incremental window stopped repair_design on EST-0104 (inconsistent
+# parasitics state), with the estimate made again or not. Their nets have no
+# guide, and the global-route estimate then refuses to run (EST-0005), so a
+# round that buffers a port estimates the nets that it changes from
+# placement, as a later round does.
+source $::env(FLOW_DIR)/scripts/eco_port_buffers.tcl
+set port_buffers [eco_port_buffers held]
+if {$port_buffers > 0} {
+  figures ports
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -99,7 +113,7 @@ foreach bterm [$block getBTerms] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
-if {$round == 1} {
+if {$round == 1 && $port_buffers == 0} {
   global_route -start_incremental -allow_congestion
   grt::set_allow_congestion 1
   estimate_parasitics -global_routing
@@ -118,13 +132,6 @@ if {$round == 1} {
 }
 read_spef $spef
 figures reread
-
-# Output ports whose slew misses get a buffer beside them
-# (flow/scripts/eco_port_buffers.tcl).
-source $::env(FLOW_DIR)/scripts/eco_port_buffers.tcl
-if {[eco_port_buffers held] > 0} {
-  figures ports
-}
 
 # A level may first rebalance its clock on the extracted wires.
 if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {

@@ -68,24 +68,36 @@ proc eco_port_buffers {held_var} {
     }
     set x [expr {min(max($x, $core_x0 + $inset), $core_x1 - $inset)}]
     set y [expr {min(max($y, $core_y0 + $inset), $core_y1 - $inset)}]
+    # The cell goes in through the database: the resizer's insert_buffer
+    # stopped on SIGFPE in the placer's legal-position search on the routed
+    # packer (release_run5), where it had worked on the placed one. The port
+    # keeps its net; the old driver moves to a new net that feeds the cell.
+    set master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+    if {$master eq "NULL"} { error "ECO port buffers: no cell $::env(ECO_PORT_BUFFER)" }
+    incr inserted
+    set buffer_name eco_port_buf_$inserted
+    set feed_name eco_port_net_$inserted
+    if {[$block findInst $buffer_name] ne "NULL" || [$block findNet $feed_name] ne "NULL"} {
+      error "ECO port buffers: $buffer_name or $feed_name is taken"
+    }
     $net setDoNotTouch 0
-    set before [llength [$block getInsts]]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
-      -location [list $x $y] -buffer_name eco_port_buf -net_name eco_port_net
-    # The port must now hang on a net that one new cell of ECO_PORT_BUFFER
-    # drives.
+    set inst [odb::dbInst_create $block $master $buffer_name]
+    set feed [odb::dbNet_create $block $feed_name]
+    $driver disconnect
+    $driver connect $feed
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    # The port must now hang on its net, driven by the new cell alone.
     set port_net [$bterm getNet]
     set drivers {}
     foreach iterm [$port_net getITerms] {
       if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
     }
-    if {[llength [$block getInsts]] != $before + 1 || [llength $drivers] != 1 ||
-        [[[lindex $drivers 0] getMaster] getName] ne $::env(ECO_PORT_BUFFER)} {
-      error "ECO port buffers: the port $name is not driven by one new $::env(ECO_PORT_BUFFER)"
+    if {[llength $drivers] != 1 || [[lindex $drivers 0] getName] ne $buffer_name} {
+      error "ECO port buffers: the port $name is not driven by $buffer_name alone"
     }
-    set inst [lindex $drivers 0]
-    set buffer_name [$inst getName]
-    incr inserted
     $port_net setDoNotTouch 1
     lappend held $port_net
     note [format "port %s: slew %.1f ps against a limit of %.1f ps, driver %s %.1f um away: %s (%s) at %.3f %.3f um" \
