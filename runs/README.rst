@@ -85,7 +85,10 @@ threshold swap (slow-corner setup, fast-corner hold) and, for the lane, the
 sign-off run's slack and hold. The packer's sign-off run failed on one
 output slew (runs/release_run4.rst, section 5). The release_run5 rows are
 the partitions built again with the ECO's port buffers
-(runs/release_run5.rst): each level's global route after repair.
+(runs/release_run5.rst): each level's global route after repair, its
+detailed route on the ECO stage's extraction and its ECO round 1 repairs
+(before the reroute, on global-route or placement estimates of the changed
+nets), with the port buffers on the packer.
 
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 Run                Level      Stage WNS (ps) TNS (ps) Hold (ps)  Overflow DRC    Cell area (um2)
@@ -196,6 +199,10 @@ release_run4       kvq_packer 5_5   -4.6     -13.4    +1.6       -        0     
 release_run4       kvq_packer 5_7   +5.1     0        +2.5 (FF)  -        -      -
 release_run5       kvq_lane   5_1   -37.0    -120.2   -2.7       0        -      -
 release_run5       kvq_packer 5_1   -12.9    -12.9    +5.0       0        -      -
+release_run5       kvq_lane   5_2   -3.3     -3.3     -15.8      -        0      -
+release_run5       kvq_packer 5_2   -10.4    -13.1    -20.0      -        0      -
+release_run5       kvq_lane   5_5   +3.1     0        +0.9       -        -      -
+release_run5       kvq_packer 5_5   +4.4     0        +5.0       -        -      -
 ================== ========== ===== ======== ======== ========== ======== ====== ===============
 
 2 Verification runs

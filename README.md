@@ -15,47 +15,48 @@ level `jamuna_kvq` holds four hardened `kvq_lane` partitions and one hardened
 ## Status
 
 The RTL as delivered is that of commit `97a5831`. The run figures in this
-section come from runs release_run3 and release_run4, whose stage inputs
-are those of commit `1ea3f27` (the lane's since commit `a37396a`); the
-commits after it change no stage input.
+section come from runs release_run3, release_run4 and release_run5; the
+stage inputs of release_run5 are those of commit `c4eff11`, and the commits
+after it change no stage input.
 
 **No level is signed off on the RTL as delivered, and no release is made.**
 The last full pass (runs vt_swap and top_porthold, on the RTL of commit
 `094d0a5`) gave SIGNOFF PASS at every level, and flat timing passed, on that
 pass's databases; its figures are in the first table below and describe
-that netlist, not the present one. Since then the lane's tile hand-off has
-changed (commit `0c82094`: the maxima copy's last pair lets row 1 of the
-next key tile start), which is live at 4 datapaths and changes the lane's
-netlist, and its output FIFO at 8 datapaths has grown to 32 beats (commit
-`97a5831`), which leaves the netlist at 4 as it is. The packer's and the
-top's netlists are unchanged; their RTL has changed only in
-simulation-only assertion code.
+that netlist, not the present one. The delivered netlists and views are
+those of that pass, on the RTL of `094d0a5`, not of the present RTL. Since
+then the lane's tile hand-off has changed (commit `0c82094`: the maxima
+copy's last pair lets row 1 of the next key tile start), which is live at 4
+datapaths and changes the lane's netlist, and its output FIFO at 8
+datapaths has grown to 32 beats (commit `97a5831`), which leaves the
+netlist at 4 as it is. The packer's and the top's netlists are unchanged;
+their RTL has changed only in simulation-only assertion code.
 
-Run release_run3 (runs/release_run3.rst) rebuilds the partitions on the
-present RTL from a clean checkout with the release command. The packer's
-route with M3 and M5 kept out of its pin bands reached 0 router markers,
-but the full reroute of its second ECO round ended with one short on M4 in the west stream field, at
-cells in the first sites of the core. The packer now keeps every cell 2 um
-clear of the core edge along its pin fields and is being built again from
-placement. The lane, with M4 and M5 derated less at global route so that
-no clock net of the register tree goes round the statistics banks, routed
-to 0 markers and went through its ECO, threshold swap, final and views
-stages. Its sign-off run with the release bars passes 28 checks (setup
-+5.2 ps, hold +3.2 ps) and failed `record` against the last full pass's
-lane (wire length 2.1% above it, against 2%). runs/signoff.csv now holds
-that run's lane figures, written from its verdict excerpt
-(runs/signoff_release3_kvq_lane.txt) by scripts/record_rows.py, so that a
-rebuild's sign-off run is judged against them.
+Run release_run4 (runs/release_run4.rst) built both partitions on the
+present RTL from a clean checkout, through the ECO stage, the threshold
+swap and sign-off. The lane gave SIGNOFF PASS with the release bars (29
+checks; setup +5.8 ps, hold +3.4 ps). The packer failed one check,
+electrical: the slew at its output port `st_credits[4]` was 261 ps at SS
+against 150 ps, from a driver about 59 um from the port, which the ECO's
+repairs could not reach since they leave the port nets as they are. The
+packer's cell keep-out along its pin fields held on the ECO round's full
+reroute (0 markers). The ECO stage now puts a buffer beside each output
+port whose slew misses the limit less the repair margin and whose driver
+stands 30 um or more away (commit `4fe6b9c`). The build of release_run4
+was lost with its machine before the top was rebuilt.
 
-Run release_run4 (runs/release_run4.rst) builds both partitions again from
-a clean checkout of commit `1e1bb0e`, since the build of release_run3 was
-lost. It repeats release_run3 as far as it has gone: the same placement
-pictures (same files) and the lane's routed database at the same figures
-(setup -3.3 ps, hold -15.8 ps, 0 markers). The packer, with its cell
-keep-out, routed to 0 markers in 8 passes. Both levels were in their first
-ECO round's reroute when this was written, with no later stage run. The
-top has not been rebuilt on the new lane, and the release run, which must
-pass at every level from one clean checkout, is open.
+Run release_run5 (runs/release_run5.rst) builds both partitions again
+from a clean checkout with that ECO. It repeats release_run4 as far as it
+has gone (placement pictures, both global routes, the detailed routes'
+markers after every pass, and the lane's ECO repairs). On the packer the
+ECO put a BUFx12f beside `st_credits[4]` (265.6 ps) and `st_credits[3]`
+(150.6 ps), leaving no slew miss on the extraction, and its repairs ended at
+setup +4.4 ps and hold +5.0 ps before the reroute (scripts of commit
+`c4eff11`, after three stopped starts). Both levels were in their ECO
+round's full reroute when this was written; the threshold swap, sign-off
+runs and the top had not run. The top has not been rebuilt on the
+present RTL, and the release run, which must pass at every level from one
+clean checkout, is open.
 
 The die is 378.000 x 293.760 um, 111,041.28 um2 (1.287:1), with the lane at
 139.536 x 129.600 um and the packer at 65.664 x 293.760 um (doc/plan.rst,
@@ -123,6 +124,12 @@ Closed:
   check each). Its stages rerun on a change of their inputs' content, and
   the ECO stage resumes at the round it was stopped in. The records of how
   each part came to be are in runs/ (runs/README.rst lists the runs).
+* The packer's cell keep-out along its pin fields (flow/kvq_packer/pins.tcl,
+  2 um from the core edge): 0 router markers on the route stage in 8 passes
+  and on the ECO round's full reroute in 16 passes (run release_run4).
+  Without it the full reroute of the packer's second ECO round kept one M4
+  short between two stream nets at a hold buffer 0.11 um inside the core
+  (runs/release_run3.rst, section 3).
 * The packer's route with M3 and M5 kept out of its edge pin bands
   (flow/scripts/route_pin_band.tcl): 0 router markers after 51 passes in
   run release_run3, where runs release_run and release_run2 had kept a
@@ -137,13 +144,13 @@ Open (signoff/pending lists the misses with their figures):
 
 * No level is signed off on the present RTL, and no release is made
   (Status above).
-* The packer's cell keep-out along its pin fields (flow/kvq_packer/pins.tcl,
-  2 um from the core edge) is proven on the route stage (0 markers in 8
-  passes, run release_run4) but not yet on an ECO round's full reroute.
-  Without it the full reroute of the packer's second ECO round kept one M4
-  short between two stream nets at a hold buffer 0.11 um inside the core,
-  and the route stage's last 40 passes had kept one in the same place
-  (runs/release_run3.rst, section 3).
+* The packer's output `st_credits[4]` failed sign-off's slew limit in run
+  release_run4 (261 ps at SS against 150 ps). The ECO's port buffers
+  (flow/scripts/eco_port_buffers.tcl, commit `4fe6b9c`) bring it and
+  `st_credits[3]` to 44 ps on the placed database with placement
+  parasitics, and left no slew miss on the routed packer's extraction
+  before the ECO round's reroute (run release_run5); they have not yet been
+  through a reroute and a sign-off run.
 * The hold-buffer figures of the top (7.89%) and the block (7.86%) leave out
   the top's 16 port-hold delay cells of run top_porthold (at most 0.06
   points); they are to be counted again on the next routed top
@@ -162,10 +169,11 @@ Open (signoff/pending lists the misses with their figures):
   reroutes stopped on DRT-1231 at unchanged cells (runs/route_time.rst,
   runs/eco_trial.rst). On the machine of run release_run4 the lane's and
   the packer's detailed routes took 148 and 157 minutes; the lane's took
-  68 minutes in release_run3 on the same inputs, with the same passes.
-  With two ECO rounds a level, each a full route, `make signoff` from a
-  clean checkout then takes well over eight hours (an estimate from these
-  route stages; no ECO round has been timed on that machine yet).
+  68 minutes in release_run3 on the same inputs, with the same passes, and
+  the full reroutes of their first ECO round 138 and 167 minutes. The
+  partitions' part of `make signoff` from a clean checkout therefore takes
+  seven to eight hours there before the top is built (run release_run4),
+  and the whole release run well over eight hours.
 * `QUANT_DATAPATHS` is 4, not the planned 8, and the block has 211,190
   synthesized cells (doc/plan.rst, section 1.1).
 * Tests and their known misses:
