@@ -203,7 +203,7 @@ PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 27.4 minutes on commit `b2b225d` beside both partitions' detailed routes, 23.1 minutes on commit `1ea3f27` beside the lane's ECO stage and the packer's placement and route, 13.4 minutes on commit `8fe95a2` beside a packer route): model checks, bench, mutants and coverage at every level, the rate runs at 8 and 4 datapaths, the lane's placement with its floorplan and scan check, early sign-off runs |
+| `make ci` | the test command (`.ci/run` from a clean clone with an empty HOME and NUM_CORES=4: 30.3 minutes on commit `c6290fc` beside both partitions' ECO reroutes, 27.4 minutes on commit `b2b225d` beside both partitions' detailed routes, 23.1 minutes on commit `1ea3f27` beside the lane's ECO stage and the packer's placement and route, 13.4 minutes on commit `8fe95a2` beside a packer route): model checks, bench, mutants and coverage at every level, the rate runs at 8 and 4 datapaths, the lane's placement with its floorplan and scan check, early sign-off runs |
 | `make place`, `make place-LEVEL` | synthesis to detailed placement, under build/ |
 | `make cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `vt-LEVEL`, `final-LEVEL` | clock tree, routing, the ECO on the routed database, the threshold swap (one corner a session, no wire changed), and fill, final report, GDS and layout picture |
 | flow/scripts/rc_compare.tcl | global-route parasitic estimates against the extracted SPEF of a routed level, by net, layer and endpoint (runs/parasitics.rst) |
